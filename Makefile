@@ -47,7 +47,6 @@ SYNTH_LIBS     := $(foreach vt,$(SYNTH_VT), \
 include tools/tools.mk
 include tools/checks.mk
 include tools/backend.mk
-include tools/porttiming.mk
 
 .PHONY: help unit bench model synth floorplan place layout equiv early signoff \
         check-placed check-floorplan ci ci-% clean FORCE
@@ -195,12 +194,19 @@ check-floorplan: $(FLOW)/$(PLACED_STAGE).odb
 	@test -n "$(wildcard scripts/check_floorplan.*)" || { echo "check-floorplan: no script"; exit 1; }
 	@$(call check_floorplan,$(PLACED_STAGE))
 
-# The whole sign-off run and the project's own checks both run, so that one
-# pass shows every miss
-signoff: layout
+# The release run. From a clean checkout it builds synthesis, every layout
+# stage, the GDS and the hand-off views, runs the whole sign-off with its
+# figures recorded in runs/signoff.csv, then the project's own checks on the
+# same layout. Both of the last two run even after the other fails, so that
+# one pass shows every miss; the log of each lands in build/release.
+RELEASE        := $(BUILD)/release
+
+signoff:
+	@mkdir -p $(RELEASE)
+	@$(MAKE) --no-print-directory synth layout handoff 2>&1 | tee $(RELEASE)/build.log
 	@status=0; \
-	 signoff run $(CONFIG) || status=1; \
-	 $(MAKE) --no-print-directory checks || status=1; \
+	 signoff run $(CONFIG) --record 2>&1 | tee $(RELEASE)/signoff.log || status=1; \
+	 $(MAKE) --no-print-directory checks 2>&1 | tee $(RELEASE)/checks.log || status=1; \
 	 exit $$status
 
 # Each step runs even after another fails, so that one landing shows every

@@ -30,20 +30,13 @@ source [file join [file dirname [info script]] astragal_jrx_common.sdc]
 # Port budgets
 # -----------------------------------------------------------------------------
 # lanes, west
-# The PHY launches rx_dataN on the rx_clkN edge at the pin, one tree latency
-# before the mean arrival that the port limits count from. The layout flow
-# sets jrx_port_timing to pin, which times the lanes from the ideal pin edge
-# with the tree on the capture side only, so that hold repair pads them for
-# the PHY. Sign-off leaves it unset and reads the mean-arrival form.
-set lane_timing [expr {[info exists ::jrx_port_timing] ? $::jrx_port_timing : "mean"}]
+# The adjacent PHY launches rx_dataN on the rx_clkN edge at the pin, so the
+# lane budgets count from that edge: the launch side is the ideal port clock
+# and only the capture side carries the tree latency. Hold repair in the
+# layout therefore pads the lanes for the PHY, and sign-off reads the same form.
 foreach lane {0 1 2 3} {
-  switch -- $lane_timing {
-    mean    { set outside [at_mean_arrival rx_clk$lane] }
-    pin     { set outside [list -clock rx_clk$lane] }
-    default { error "jrx_port_timing is '$lane_timing', neither mean nor pin" }
-  }
-  set_input_delay {*}$outside -max 800 [get_ports rx_data$lane*]
-  set_input_delay {*}$outside -min   0 [get_ports rx_data$lane*]
+  set_input_delay -clock rx_clk$lane -max 800 [get_ports rx_data$lane*]
+  set_input_delay -clock rx_clk$lane -min   0 [get_ports rx_data$lane*]
 }
 
 # sample and event streams, east

@@ -158,12 +158,3 @@ set scan_chains {
 }
 set scan_bin                  5.000
 set scan_out_gate           AND2x2_ASAP7_75t_R
-
-# -----------------------------------------------------------------------------
-# Clock tree and repair
-# -----------------------------------------------------------------------------
-# The constraints time rx_dataN from the rx_clkN pin edge while this is set,
-# so that hold repair after the tree pads the lane inputs for a PHY that
-# launches on that edge. It is global because the constraints read it, and
-# sign-off, which reads them without it, keeps the mean-arrival budgets.
-set ::jrx_port_timing       pin

@@ -7,9 +7,6 @@ source $::env(JRX_ROOT)/flow/settings.tcl
 set view   $::env(JRX_VIEW)
 set output $::env(JRX_OUTPUT)
 
-# The hand-off carries the mean-arrival lane budgets of sign-off, not the
-# pin-edge timing that the layout pads hold for
-unset ::jrx_port_timing
 set ::clock_tree_built 1
 
 # -----------------------------------------------------------------------------
