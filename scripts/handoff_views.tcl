@@ -19,10 +19,10 @@ foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
 switch -- $view {
-  lef     { set corner "" }
-  sdc     { set corner SS }
-  SS - FF { set corner $view }
-  default { error "unknown view '$view', expected lef, sdc, SS or FF" }
+  lef          { set corner "" }
+  func - shift { set corner SS }
+  SS - FF      { set corner $view }
+  default      { error "unknown view '$view', expected lef, func, shift, SS or FF" }
 }
 if {$corner ne ""} {
   foreach liberty $liberty_files {
@@ -42,8 +42,8 @@ if {$view eq "lef"} {
 # -----------------------------------------------------------------------------
 # Constraints
 # -----------------------------------------------------------------------------
-if {$view eq "sdc"} {
-  read_sdc $func_sdc
+if {$view in {func shift}} {
+  read_sdc [set ${view}_sdc]
   set_propagated_clock [all_clocks]
   read_spef $build/final.spef
   write_sdc $output

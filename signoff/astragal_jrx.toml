@@ -149,6 +149,29 @@ names  = ["hburst", "hprot", "htrans[0]"]
 reason = "AHB-Lite burst and protection signals carry nothing a register slave needs, and htrans[0] only tells SEQ from NONSEQ, which this slave treats alike"
 
 # -----------------------------------------------------------------------------
+# Hand-off views, committed in views/ and built by make handoff
+# -----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "views/astragal_jrx.lef"
+built     = "build/handoff/astragal_jrx.lef"
+
+[[rebuilt]]
+committed = "views/astragal_jrx_func.sdc"
+built     = "build/handoff/astragal_jrx_func.sdc"
+
+[[rebuilt]]
+committed = "views/astragal_jrx_shift.sdc"
+built     = "build/handoff/astragal_jrx_shift.sdc"
+
+[[rebuilt]]
+committed = "views/astragal_jrx_SS.lib"
+built     = "build/handoff/astragal_jrx_SS.lib"
+
+[[rebuilt]]
+committed = "views/astragal_jrx_FF.lib"
+built     = "build/handoff/astragal_jrx_FF.lib"
+
+# -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
 [power]
