@@ -99,6 +99,24 @@ and fill.
      - 0
      - 70,830, 9,977 um2, 51.1%
      - SIGNOFF PASS, 28 checks
+   * - R9 release run, clean checkout
+     - make signoff of commit 4b0d6eb, lanes timed from the pin edge
+     - +49.9
+     - 0
+     - +11.4 (FF)
+     - 15 gcell edges over the reserve, none over tracks
+     - 0
+     - 70,830, 9,977 um2, 51.1%
+     - SIGNOFF PASS with the new limits, own checks pass; the layout repeats exactly
+   * - R10 register policy trial
+     - synthesis of commit 4b0d6eb
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 62,672 to 62,812 synthesized
+     - inverters behind the QN-only flops stay; released settings kept
 
 2 RTL Freeze
 ============
