@@ -229,3 +229,50 @@ the failing case given, and were reviewed in the same way.
      - A lane or core reset returns that domain's shadows to the register reset values, which the plan does not state. After a lane reset at F = 1, the lane replaces /F/ as for F = 2 and the sets after the ILAS are wrong.
      - None in the RTL. Software applies the lanes or the core again after such a reset (Integration Notes, section 9).
      - test=events (a link joined in data phase after lane resets) fails at this step, because the run does not apply the lanes again.
+
+5 Mutant Survivors
+==================
+
+The sign-off mutants check on commit 4b0d6eb caught 26 of its 30 mutants over
+all modules and 17 of its 20 in control logic. The seven survivors are listed
+below with their effect and the test added for each. Sign-off counts only the
+top-level runs, so a mutant killed in a unit testbench still survives there.
+Each unit testbench kill was shown by running that testbench on a scratch copy
+of the RTL with the mutant put in by hand. After the tests were added, the check
+caught 26 of 30 and 19 of 20.
+
+.. list-table:: Mutant survivors
+   :header-rows: 1
+
+   * - Mutant
+     - Effect
+     - Test added
+     - Result
+   * - 90, ``jrx_ahb_regs.sv`` line 249, ``phase == PHASE_APPLY`` stuck at 0 in ``apply_write``
+     - An APPLY write that waits one state behind another pending apply answers OKAY and sends nothing.
+     - test=ahb: a core apply with a new crossbar is written while the lane apply waits on stopped lane 3, and the sets after the next release must use the new crossbar.
+     - caught by test=ahb
+   * - 98, ``jrx_lane_rx.sv`` line 117, ``~|comma_in_phase`` stuck in ``realign`` of lane 2
+     - The shifter realigns on every comma while searching, even one at its own phase, and so restarts the count of clean words. A lane that joins in data phase with frequent commas never locks.
+     - test=events: K28.1 in every second word while the lanes join, and all four lanes must read locked. jrx_lane_rx unit testbench: the same join at all ten comma phases.
+     - caught by test=events and by the unit testbench
+   * - 0, ``jrx_lane_8b10b.sv`` line 472, ``cgs != CS_INIT`` stuck at 1 in ``locked`` of lane 1
+     - Lock is high for one lane cycle when the shifter steps back before code group synchronization.
+     - jrx_lane_rx unit testbench: after an ILAS in group 6 and a loss of sync, a CGS whose every /K/ breaks the running disparity and an /R/ in group 1, at all ten comma phases. Lock must stay low, and the step back must be seen.
+     - caught by the unit testbench, survives in sign-off
+   * - 1, ``jrx_lane_rx.sv`` line 69, the positive-disparity comma at bit 35 of lane 1 compared with ``7'b0000001``
+     - At comma phase 5 the lane misses the positive-disparity K28.5 in group 3, never counts two words of commas and never steps to its ILAS.
+     - jrx_lane_rx unit testbench: a CGS and one /R/ at all 80 word boundaries and both starting disparities, each giving exactly one anchor word that holds the /R/ and the octets after it.
+     - caught by the unit testbench, survives in sign-off because no run places lane 1 at that boundary and disparity
+   * - 27, ``jrx_lane_8b10b.sv`` line 188, the K28.1 term of ``is_comma`` stuck at 0 in lane 2
+     - A lane that joins in data phase with K28.1 as its only comma never locks.
+     - jrx_lane_rx unit testbench: a join in which K28.1 is the only comma, at all ten comma phases, with lock due within 12 lane cycles of the first K28.1. The K28.1 of test=events does not reach it, because the lane also locks on the /F/ of the data.
+     - caught by the unit testbench, survives in sign-off
+   * - 23, ``jrx_ram_2clk_64x64.sv`` line 17, write enable of lane 1 stuck at 1
+     - A full buffer overwrites its oldest unread entry with each dropped word.
+     - jrx_ebuf unit testbench: lane 3 stopped with the longest watchdog, so that the other buffers fill while nothing is read. The oldest entries must be read in order, with the gap mark on the word after the dropped ones.
+     - caught by the unit testbench, survives in sign-off because no run fills a buffer that is not being read (the window and the occupancy limit act first)
+   * - 102, ``jrx_reset_peer.sv`` line 65, ``!echo`` stuck at 0 in ``level_out`` of ``u_status_cdc.u_hclk_peer``
+     - After an ``hresetn`` that meets the echo of the previous one, the hclk side does not raise its level a second time.
+     - None. The level of every ``hresetn`` stays high for at least 8 hclk cycles, which the core at 1.0 GHz always samples, so the core has seen the second reset and its echo answers it. The second raise only repeats the exchange. Without it, status reads stop waiting and core events stop being dropped a few hclk cycles sooner after the second reset, and the specification does not fix that time (Specification, section 8.2, gives about 10 to 15 hclk cycles).
+     - survives
