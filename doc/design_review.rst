@@ -255,7 +255,7 @@ caught 26 of 30 and 19 of 20.
    * - 98, ``jrx_lane_rx.sv`` line 117, ``~|comma_in_phase`` stuck in ``realign`` of lane 2
      - The shifter realigns on every comma while searching, even one at its own phase, and so restarts the count of clean words. A lane that joins in data phase with frequent commas never locks.
      - test=events: K28.1 in every second word while the lanes join, and all four lanes must read locked. jrx_lane_rx unit testbench: the same join at all ten comma phases.
-     - caught by test=events and by the unit testbench
+     - caught by test=events. The data-phase join of the earlier unit testbench already caught it.
    * - 0, ``jrx_lane_8b10b.sv`` line 472, ``cgs != CS_INIT`` stuck at 1 in ``locked`` of lane 1
      - Lock is high for one lane cycle when the shifter steps back before code group synchronization.
      - jrx_lane_rx unit testbench: after an ILAS in group 6 and a loss of sync, a CGS whose every /K/ breaks the running disparity and an /R/ in group 1, at all ten comma phases. Lock must stay low, and the step back must be seen.
@@ -263,7 +263,7 @@ caught 26 of 30 and 19 of 20.
    * - 1, ``jrx_lane_rx.sv`` line 69, the positive-disparity comma at bit 35 of lane 1 compared with ``7'b0000001``
      - At comma phase 5 the lane misses the positive-disparity K28.5 in group 3, never counts two words of commas and never steps to its ILAS.
      - jrx_lane_rx unit testbench: a CGS and one /R/ at all 80 word boundaries and both starting disparities, each giving exactly one anchor word that holds the /R/ and the octets after it.
-     - caught by the unit testbench, survives in sign-off because no run places lane 1 at that boundary and disparity
+     - caught by the unit testbench, survives in sign-off because no run places lane 1 at that boundary and disparity. The earlier unit testbench caught it only at seeds whose random boundaries reach it (1 and 4 of seeds 1 to 5).
    * - 27, ``jrx_lane_8b10b.sv`` line 188, the K28.1 term of ``is_comma`` stuck at 0 in lane 2
      - A lane that joins in data phase with K28.1 as its only comma never locks.
      - jrx_lane_rx unit testbench: a join in which K28.1 is the only comma, at all ten comma phases, with lock due within 12 lane cycles of the first K28.1. The K28.1 of test=events does not reach it, because the lane also locks on the /F/ of the data.
