@@ -10,161 +10,323 @@ Astragal-JRX Lane Engine: Integration Notes
 ========
 
 Astragal-JRX is handed to chip integration as one flat hard block,
-``astragal_jrx``, in ASAP7, with signals routed on M1 to M7 and eight SRAM
-macros inside. It is the receive path of one probe port, so a chip with two
-probe ports places two copies. Its function, ports and registers are specified
-in the Astragal-JRX Lane Engine: Specification and Interface documents. These
-notes give what the chip needs around it.
+``astragal_jrx``, in ASAP7. The die is 234.90 x 118.53 um (27,843 um2), signals
+are routed on M1 to M7, and eight SRAM macros are placed inside. The block is
+the receive path of one probe port, so a chip with two probe ports places two
+copies. Its function, ports and registers are specified in the Astragal-JRX
+Lane Engine: Specification and Interface documents. These notes give what the
+chip needs around it.
+
+The released layout was built and signed off by ``make signoff`` from a clean
+checkout of commit 4b0d6eb (run record R9). That run ended in SIGNOFF PASS, and
+every project check passed on the same layout. Every figure below names the run
+that it comes from, and a figure that rests on the macros' typical-only views is
+an estimate (section 7).
 
 2 Views Handed Off
 ==================
 
-The views are built by make from a clean checkout and are listed below. The
-layout views come from the last layout stage.
+The views that chip integration reads are listed below. Those that the
+requirements allow in the repository are committed in views/. The netlist, the
+parasitics and the GDS are built by ``make handoff`` into build/handoff/ and are
+not committed, because the requirements keep netlists, SPEF and GDS out of the
+repository. Every view comes from the routed layout of commit 4b0d6eb (R9), and
+the whole sign-off rebuilds the committed views and compares them with their
+copies.
 
 .. list-table:: Hand-off views
    :header-rows: 1
 
    * - View
      - File
-     - Notes
-   * - GDS
-     - build/flow/final.gds
-     - the macros are empty black-box cells, to be filled with the chip's memories
-   * - DEF
-     - build/flow/final.def
-     - placed and routed, with pins and supply straps
+     - Contents
+   * - Abstract
+     - views/astragal_jrx.lef
+     - 234.90 x 118.53 um, signal pins on their edges, supply pins on the M7 straps, every routed layer blocked over the block
+   * - Constraints, func
+     - views/astragal_jrx_func.sdc
+     - as read at SS with propagated clocks, lane inputs timed from the rx_clk pin edge
+   * - Constraints, shift
+     - views/astragal_jrx_shift.sdc
+     - as read at SS with propagated clocks
+   * - Timing, SS
+     - views/astragal_jrx_SS.lib
+     - 0.63 V, 100 C, from the func constraints without driving cells
+   * - Timing, FF
+     - views/astragal_jrx_FF.lib
+     - 0.77 V, 0 C, from the func constraints without driving cells
    * - Netlist
-     - build/flow/final.v
-     - Verilog, scan stitched, without tap and fill cells
+     - build/handoff/astragal_jrx.v
+     - routed Verilog, scan stitched, without tap and fill cells
    * - Parasitics
-     - build/flow/final.spef
-     - extracted with the kit's RC rules
-   * - Constraints
-     - constraints/astragal_jrx_func.sdc, constraints/astragal_jrx_shift.sdc
-     - one file for each mode, both sourcing constraints/astragal_jrx_common.sdc
+     - build/handoff/astragal_jrx.spef
+     - one extraction, because the kit has one set of RC rules for both corners
+   * - GDS
+     - build/handoff/astragal_jrx.gds
+     - merged layout, with fakeram_256x64 and fakeregfile_64x64 as empty cells
+   * - Source constraints
+     - constraints/
+     - one file for each mode, both sourcing the common file
    * - RTL and models
      - rtl/, rtl/models/
      - behavioural models of both macros for simulation
 
-The Makefile does not yet write an abstract LEF or Liberty timing views of the
-block (section 10).
+The committed constraints and timing views stand alone. The source constraints
+in constraints/ call the sign-off command's procedure for the mean clock arrival
+(section 4), so they need that command's SDC library to be read.
 
 3 Clocks
 ========
 
 The block has six clocks, each asynchronous to every other. They are given
-below with their sources and the pins at which they enter.
+below with their pins, taken from the abstract. West and east pins are on M4,
+north and south pins on M5, and positions are pin centres from the lower-left
+corner of the die.
 
-.. list-table:: Clocks
+.. list-table:: Clock pins
    :header-rows: 1
 
    * - Port
      - Source
-     - func
+     - func period
+     - shift period
      - Pin
+     - Sinks
    * - rx_clk0 to rx_clk3
-     - PHY recovered clock of lane N, lane rate / 80 (8b/10b) or / 66 (64b/66b)
-     - up to 500 MHz
-     - west edge, M4, centre of lane N's slice
+     - PHY recovered clock of lane N
+     - 2.0 ns
+     - 10 ns
+     - west edge, y = 102.92, 73.79, 44.70 and 15.61 um
+     - 988 each
    * - core_clk
      - instrument PLL
-     - 1.0 GHz
-     - south edge centre, M5
+     - 1.0 ns
+     - 10 ns
+     - south edge, x = 117.47 um
+     - 5,722
    * - hclk
      - fabric clock
-     - 250 MHz
-     - north edge centre, M5
+     - 4.0 ns
+     - 10 ns
+     - north edge, x = 117.47 um
+     - 1,215
 
-In shift mode every clock port carries a 100 MHz clock. The four lane clocks of
-one link must come from one transmitter and be locked in frequency, with a
-common offset of up to 200 ppm from nominal. core_clk must be faster than every
-lane clock and at least three times as fast as hclk. A lane clock slower than
-about 8 MHz needs a larger watchdog setting (Specification, section 6.7). Inside
-the block every clock tree is built to at most 80 ps of skew and 350 ps of
-insertion delay from its pin.
+The lane clocks run at the lane rate divided by 80 (8b/10b) or 66 (64b/66b) and
+are constrained at 500 MHz. The four lane clocks of one link must come from one
+transmitter and be locked in frequency, with a common offset of up to 200 ppm
+from nominal. core_clk must be faster than every lane clock and at least three
+times as fast as hclk. A lane clock slower than about 8 MHz needs a larger
+watchdog setting (Specification, section 6.7).
+
+The clock trees of the released layout are given below (R9). Skew and
+insertion come from the project's clock check on the routed layout without
+derates, with insertion measured from the pin to the latest sink. The mean
+arrival is that of the registers on the clock's ports, as the sign-off clock
+check reports it, and it is the reference of the port budgets in section 4.
+core_clk and every rx_clk must stay within 80 ps of skew and 350 ps of
+insertion. hclk has no such limit and is reported only.
+
+.. list-table:: Clock trees, R9 (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Skew SS
+     - Skew FF
+     - Insertion SS
+     - Insertion FF
+     - Mean arrival SS
+     - Mean arrival FF
+   * - rx_clk0
+     - 12.1
+     - 8.0
+     - 123.6
+     - 74.4
+     - 119.5
+     - 72.0
+   * - rx_clk1
+     - 14.3
+     - 9.2
+     - 122.6
+     - 74.1
+     - 115.7
+     - 70.3
+   * - rx_clk2
+     - 13.1
+     - 8.0
+     - 121.3
+     - 73.6
+     - 115.5
+     - 70.4
+   * - rx_clk3
+     - 14.9
+     - 10.6
+     - 146.1
+     - 88.6
+     - 142.1
+     - 85.5
+   * - core_clk
+     - 23.8
+     - 17.1
+     - 208.5
+     - 128.7
+     - 197.6
+     - 121.1
+   * - hclk
+     - 22.6
+     - 16.3
+     - 148.0
+     - 92.2
+     - 136.5
+     - 83.8
+
+The port registers of each clock lie within 6.6 ps of its mean arrival at SS in
+R9. That largest spread is on core_clk, whose limit is 50 ps. The core_clk
+figures include the macro clock pins and are therefore estimates.
 
 4 Port Budgets
 ==============
 
-The port budgets are given below. Each counts from the mean arrival of its
-clock at the block's registers on that port's paths (``at_mean_arrival``), so
-the chip must add the block's insertion delay when it times the partner logic.
-The early budget of every port is the clock edge (0 ns), so each port gets a
-real hold check.
+The budgets of the func constraints are given below. The lane inputs count from
+the rx_clkN edge at the pin. Every other port counts from the mean arrival of
+its clock at the port registers (section 3), so the chip must add that arrival
+when it times the partner logic from the same constraints. The early budget of
+every port is the clock edge (0 ns), so each port gets a real hold check.
 
 .. list-table:: Port budgets, func
    :header-rows: 1
 
    * - Ports
      - Clock
+     - Reference
      - Input delay
      - Output delay
      - Load
    * - rx_data0 to rx_data3
      - rx_clkN
-     - 0 to 0.8 ns
+     - pin edge
+     - 0 to 800 ps
      -
      -
    * - smp_*, evt_*
      - core_clk
+     - mean arrival
      -
-     - 0 to 0.45 ns
+     - 0 to 450 ps
      - 10 fF
    * - hresetn, hsel, haddr, htrans, hwrite, hsize, hburst, hprot, hwdata, hready
      - hclk
-     - 0 to 2.0 ns
+     - mean arrival
+     - 0 to 2,000 ps
      -
      -
    * - hreadyout, hresp, hrdata, irq
      - hclk
+     - mean arrival
      -
-     - 0 to 2.0 ns
+     - 0 to 2,000 ps
      - 4 fF
    * - scan_in[n], scan_out[n]
      - clock of chain n
+     - mean arrival
      - 0 to 40% of the period
      - 0 to 40% of the period
      - 4 fF
    * - core_rst_n, rx_rst0_n to rx_rst3_n
      - none
-     - at most 0.8 ns to the reset synchronizer
+     - none
+     - at most 800 ps to the reset synchronizer
      -
      -
 
-Every input is driven by a BUFx4_ASAP7_75t_R. In shift mode every port is
-budgeted at 40% of its clock. ``scan_en`` and ``test_mode`` are held at 0 by
-case analysis in func.
+Every input is driven by a BUFx4_ASAP7_75t_R. ``scan_en`` and ``test_mode`` are
+held at 0 by case analysis in func and at 1 in shift. In shift every port is
+budgeted at 4 ns (40% of the 10 ns period) from the mean arrival of its clock,
+the lane inputs included.
 
-The PHY launches ``rx_dataN`` on the rx_clkN edge at the block's pin, one tree
-insertion delay before the mean arrival from which the locked sign-off budget
-counts. Timed in that mean-arrival form, the lanes' hold looks one insertion
-delay better than it is. The layout flow therefore times ``rx_dataN`` from the
-pin edge, with the tree on the capture side only, so that hold repair after the
-clock tree pads the lane inputs for the real PHY. Sign-off still reads the
-mean-arrival budgets, and both forms must pass. The project's own check
-(``check-rx-hold``) times every rx_data bit from the pin edge on the routed
-design at SS and FF. The trial routed design with two trigger stages gave the
-worst lane-input slack below.
+The adjacent PHY launches ``rx_dataN`` with the rx_clkN edge that it drives at
+the block's pin, one tree insertion before the lane's port registers see it.
+The constraints therefore take the launch from the ideal port clock and put the
+tree on the capture side only, in synthesis, layout and sign-off alike. Hold
+repair pads the lane inputs for this (1,517 hold cells, Specification, section
+12). In R9 the worst hold of the whole block is +11.4 ps at FF on
+``scan_in[5]``, and every lane input has at least that slack.
 
-.. list-table:: Lane input slack, trial routed design
+The pin requirements of the released layout, read from the committed timing
+views, are given below (R9 layout, ps). For inputs they are the largest setup
+and hold values of each group over input transitions of up to 80 ps. For outputs
+they are the range of clock-to-output delay over the same transitions at the
+budgeted load. Every figure counts from the clock edge at the block's pin, so it
+already contains the block's own tree. ``hburst`` and ``hprot`` are ignored by
+the slave and have no arcs, and ``scan_out`` has none in func.
+
+.. list-table:: Pin requirements from the timing views, R9 layout (ps)
    :header-rows: 1
 
-   * - Flow timing
-     - Pin-edge hold, SS
-     - Pin-edge hold, FF
-     - Pin-edge setup, SS
-     - Hold cells
-   * - mean-arrival form
-     - -112.3 ps
-     - -88.5 ps
-     - 1,126.5 ps
-     - 3,091
-   * - pin-edge form
-     - +85.7 ps
-     - +22.3 ps
-     - 747.8 ps
-     - 5,983
+   * - Ports
+     - Clock
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - rx_data0 to rx_data3
+     - rx_clkN
+     - 418.1
+     - -137.9
+     - 177.9
+     - -47.0
+   * - AHB inputs
+     - hclk
+     - 581.4
+     - 64.5
+     - 267.4
+     - 56.2
+   * - scan_in of chains 0 to 3
+     - rx_clkN
+     - 117.7
+     - 49.9
+     - 45.9
+     - 44.6
+   * - scan_in of chains 4 to 13
+     - core_clk
+     - 69.0
+     - 139.1
+     - 0.5
+     - 99.5
+   * - scan_in of chains 14 and 15
+     - hclk
+     - 83.2
+     - 46.6
+     - 26.8
+     - 45.0
+
+.. list-table:: Clock to output from the timing views, R9 layout (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Load
+     - SS
+     - FF
+   * - smp_*
+     - core_clk
+     - 10 fF
+     - 333.5 to 482.5
+     - 186.1 to 252.5
+   * - evt_*
+     - core_clk
+     - 10 fF
+     - 338.8 to 443.3
+     - 188.3 to 234.6
+   * - hrdata
+     - hclk
+     - 4 fF
+     - 321.7 to 1,098.1
+     - 171.6 to 548.0
+   * - hreadyout, hresp, irq
+     - hclk
+     - 4 fF
+     - 248.5 to 421.3
+     - 136.4 to 221.9
 
 5 Resets and Sequencing
 =======================
@@ -188,20 +350,42 @@ reset needs its clock running.
      - deasserted synchronously to hclk by the fabric, no synchronizer
      - 2 hclk cycles
 
-The resets may be released in any order. Each domain tells the others of its
-reset through a level held until they have seen it, so a request between two
-domains waits until both are out of reset and have seen it, about 10 to 15 hclk
-cycles after ``hresetn`` rises. A lane whose clock has stopped cannot reset, so
-``rx_rstN_n`` must be held low until rx_clkN runs and then for at least 4 of its
-cycles. The effect of each reset alone is given in the Specification, section
-2.3.
+At power-up every reset must be low while its clock runs for at least the time
+above. The resets may then be released in any order. Each domain tells the
+others of its reset through a level held until they have seen it, so a request
+between two domains waits until both are out of reset and have seen it, about 10
+to 15 hclk cycles after ``hresetn`` rises. A lane whose clock has stopped cannot
+reset, so ``rx_rstN_n`` must be held low until rx_clkN runs and then for at
+least 4 of its cycles. The effect of each reset alone is given in the
+Specification, section 2.3, and the software that must follow it in section 9.
 
-6 Supplies and Power Grid
-=========================
+6 Supplies and Power
+====================
 
 The block has one supply pair, VDD and VSS, at 0.63 V for sign-off at SS. The
-supply pins are the block's M7 straps, where the chip grid lands. The grid is
-given below.
+supply pins are the M7 straps, where the chip grid lands. They run north to
+south over the whole core height (y = 1.07 to 117.46 um) and are given below.
+
+.. list-table:: Supply pins
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Width
+     - Pitch
+     - First strap centre
+   * - VDD
+     - 21
+     - 0.544 um
+     - 10.8 um
+     - x = 11.88 um
+   * - VSS
+     - 22
+     - 0.544 um
+     - 10.8 um
+     - x = 6.48 um
+
+The grid inside the block is given below.
 
 .. list-table:: Power grid
    :header-rows: 1
@@ -228,10 +412,51 @@ given below.
      - straps and supply pins
 
 Static IR drop within the block must stay under 3% of 0.63 V (18.9 mV) per rail
-at SS, with 2.5 mW for each fakeram_256x64 and 1.2 mW for each fakeregfile_64x64
-added to the workload's power. The block's sign-off takes the whole 3%. A chip
-whose own grid adds drop at the M7 pins must share the 3% between the levels,
-since their drops add.
+at SS, with 2.5 mW for each fakeram_256x64 and 1.2 mW for each
+fakeregfile_64x64 added to the workload's power. The drop was computed with
+ideal supplies on the M7 pins and is given below (R9).
+
+.. list-table:: Static IR drop at SS, R9
+   :header-rows: 1
+
+   * - Rail
+     - Drop
+     - Share of 0.63 V
+     - Worst instance
+   * - VDD
+     - 6.25 mV
+     - 0.99%
+     - clock buffer of core_clk at (219.40, 114.21) um
+   * - VSS
+     - 6.74 mV
+     - 1.07%
+     - buffer macro of lane 3 at (75.84, 15.55) um
+
+The block's sign-off takes the whole 3%. A chip whose own grid adds drop at the
+M7 pins must share the 3% between the levels, because their drops add. The
+power behind these figures is given below. It comes from the workload run
+(``test=workload``, seed 1, 21.2 us) in func at SS, with activity from a
+simulation without cell delays, so glitch power is left out.
+
+.. list-table:: Power at SS, R9
+   :header-rows: 1
+
+   * - Group
+     - Power
+   * - Clock network
+     - 3.26 mW
+   * - Registers
+     - 8.39 mW
+   * - Logic
+     - 7.40 mW
+   * - Macros (estimate)
+     - 42.94 mW
+   * - Total
+     - 61.98 mW
+
+The internal, switching and leakage power of the cells and macros add up to
+47.18 mW (leakage 1.20 mW). The remaining 14.80 mW is the fixed macro power
+above, which the total includes.
 
 7 Macros and Estimates
 ======================
@@ -253,31 +478,62 @@ replace them:
 ======
 
 The block has 16 scan chains. Each lies within one clock domain, so no lockup
-latches are needed, and the chains are given below.
+latches are needed. Their lengths and the polarity from ``scan_in`` to
+``scan_out`` are given below, from the project's scan check on the routed
+netlist (R9).
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains, R9
    :header-rows: 1
 
-   * - Chains
+   * - Chain
      - Clock
-     - Ports
+     - Flops
+     - scan_in to scan_out
    * - 0 to 3
      - rx_clk0 to rx_clk3
-     - scan_in[0:3], scan_out[0:3]
-   * - 4 to 13
+     - 988 each
+     - non-inverting
+   * - 4
      - core_clk
-     - scan_in[4:13], scan_out[4:13]
-   * - 14, 15
+     - 600
+     - non-inverting
+   * - 5
+     - core_clk
+     - 584
+     - non-inverting
+   * - 6
+     - core_clk
+     - 567
+     - inverting
+   * - 7 to 10
+     - core_clk
+     - 566 each
+     - non-inverting
+   * - 11
+     - core_clk
+     - 567
+     - inverting
+   * - 12, 13
+     - core_clk
+     - 566 each
+     - non-inverting
+   * - 14
      - hclk
-     - scan_in[14:15], scan_out[14:15]
+     - 617
+     - inverting
+   * - 15
+     - hclk
+     - 598
+     - non-inverting
 
-Shift mode has ``scan_en`` and ``test_mode`` at 1 and a 100 MHz clock on every
-clock port. The scan flops are SDFH cells, which have only an inverted output,
-so every flop inverts the shifted data. The chains of one domain are ordered
-by location and balanced in length, and the scan check (``check-scan``) lists
-their lengths. The clock gates take ``scan_en`` on their SE pin, so every
-register shifts. Each ``scan_out`` passes an AND gate with ``test_mode`` and
-is held at 0 in func.
+The chains hold all 10,881 registers. Chain n runs from ``scan_in[n]`` to
+``scan_out[n]``, and the scan pins lie on the south edge (``scan_in`` at x =
+144.2 to 147.3 um, ``scan_out`` at x = 87.6 to 89.0 um). Shift mode has
+``scan_en`` and ``test_mode`` at 1 and a 100 MHz clock on every clock port. The
+scan flops are SDFH cells, which have only an inverted output, so every flop
+inverts the shifted data and a chain of odd length inverts as a whole. The
+clock gates take ``scan_en`` on their SE pin, so every register shifts. Each
+``scan_out`` passes an AND gate with ``test_mode`` and is held at 0 in func.
 
 9 Software After Each Reset
 ===========================
@@ -299,38 +555,56 @@ software must do after each reset alone is given below.
      - Write every configuration register back to the values in use before any apply, since an apply would send the reset values. Set IRQEN, and read STATUS for the release and capture state.
    * - core_rst_n
      - The core holds the register reset values (8b/10b, F = 2, K = 32, identity crossbar, zero masks) and does not release the link until a core apply arrives. The capture is idle, the counters are 0, and the trigger index is 0xFF.
-     - Wait until status reads no longer return ERROR (CMD and APPLY core get ERROR until then too), write APPLY core and wait for ``APPLY[4]`` to clear, then arm the capture. The apply is needed even when the reset values are wanted. In 8b/10b the converter must then re-initialize the link.
+     - Wait until status reads no longer return ERROR (CMD and APPLY core get ERROR until then too). Write APPLY with both bits set and wait until APPLY reads 0, then arm the capture. The core apply is needed even when the reset values are wanted. The lane apply restores the automatic apply after later lane resets, which a core reset clears. In 8b/10b the converter must then re-initialize the link.
    * - rx_rstN_n
-     - Lane N runs the LINK reset value. If the link was released, the release is withdrawn with a lane error on lane N.
-     - Write APPLY lanes once the reset has ended, since a lane apply gets ERROR while any lane is in reset, and wait for ``APPLY[3:0]`` to clear, before the converter re-initializes the link in 8b/10b.
+     - When the reset ends, the register file sends lane N the LINK of the last lane apply again, and ``APPLY[N]`` reads 1 until the lane has taken it. If the link was released, the release is withdrawn with a lane error on lane N.
+     - Nothing, unless no lane apply has been made since the last core reset. Lane N then runs the LINK reset value, and software must write APPLY lanes once the reset has ended and wait for ``APPLY[3:0]`` to clear. In 8b/10b the converter must then re-initialize the link.
 
 10 Known Limits
 ===============
 
-The block has the limits below, which the chip and its software must respect or
+The placed-cell target of about 50,000 cells is missed. R9 synthesized 62,804
+cells and placed 70,830 standard cells, with one trigger stage, the setting
+nearest the target. In the synthesis trial R10, 11,495 of the synthesized cells
+were inverters behind the QN-only scan flops, and synthesis with the register
+policy relaxed gave 62,672 cells and was not taken, because it would also let equal
+registers merge, which the synchronizers must not allow. The planned size is
+corrected with these figures in the Specification, section 12, and no function
+was cut.
+
+The deskew range depends on the configuration. The ranges stated in the
+Specification, section 6.6, are repeated below for the link's designers.
+
+.. list-table:: Deskew range by configuration
+   :header-rows: 1
+
+   * - Configuration
+     - Largest lane skew
+   * - 8b/10b, aligned from the ILAS
+     - 51 words
+   * - 8b/10b, joined in data phase
+     - not aligned
+   * - 64b/66b, E = 1
+     - 11 words
+   * - 64b/66b, E = 2
+     - 27 words
+   * - 64b/66b, E of 3 or more
+     - 43 words
+
+The block has further limits, which the chip and its software must respect or
 accept:
 
-* The design is not yet signed off. Synthesis gives about 60,000 cells against
-  the 50,000 placed cells of the plan (Specification, section 12).
-* The Makefile writes GDS, DEF, netlist and parasitics, but no abstract LEF and
-  no Liberty timing views of the block. The constraints source the sign-off
-  command's SDC procedures for their mean-arrival budgets.
-* The macros' figures are estimates (section 7), and the GDS holds them as
-  empty cells.
-* The project's lane-input check runs in func only, so the pin-edge hold of
-  rx_data in shift mode is not checked.
 * In 8b/10b the block aligns only from an ILAS. A link joined in data phase
   is not released, and after any reset or lane error the converter must
   re-initialize the link. At least 24 /K/ must precede the ILAS, F x K must be
   at least 17, and the transmitter must not send /F/ in the frame after a
   replaced character.
-* The deskew range depends on the configuration (Specification, section 6.6).
-  Forty words of skew are covered only from the ILAS and at E of 3 or more.
+* In 64b/66b, F = 3 and 6 need E to be a multiple of 3.
 * Lanes with independent frequency offsets drift until a lane error, and then
   realign.
 * A lane apply to a lane whose clock has stopped stays pending until the clock
   returns or ``hresetn``, and refuses LINK writes and lane applies meanwhile.
-* A reset of one side that starts again while the other side's answer to the
-  previous one is still high can end on that stale answer. No run covers two
-  resets of one lane in quick succession.
+  The automatic apply at the end of a lane reset behaves the same way.
 * Capture entries never written since power-up drain as unknown data.
+* The macros' figures are estimates (section 7), and the GDS holds them as
+  empty cells.
