@@ -9,8 +9,10 @@ Astragal-JRX Lane Engine: Interface
 1 Ports
 =======
 
-The ports are listed below by edge and interface. Their timing budgets are
-given in the Astragal-JRX Lane Engine: Integration Notes, section 4.
+The ports are listed below by edge and interface. West and east pins are on
+M4, and north and south pins on M5. Their timing budgets are given in the
+Astragal-JRX Lane Engine: Integration Notes, section 4, and the supply pins in
+section 6 of that document.
 
 .. list-table:: Ports
    :header-rows: 1
@@ -130,6 +132,11 @@ given in the Astragal-JRX Lane Engine: Integration Notes, section 4.
      - in, out
      - chain
      - scan chains (Integration Notes, section 8)
+   * - M7
+     - VDD, VSS
+     - inout
+     -
+     - supply, on the M7 straps
 
 The streams have no TREADY. The trigger fabric accepts every beat, so a drain
 takes exactly 1,024 cycles.
@@ -297,7 +304,7 @@ apply (section 7). Bits not listed read zero.
      - APPLY
      - W, R
      - 0
-     - W: [0] apply lanes, [1] apply core. R: [3:0] lane apply pending by lane, [4] core apply pending
+     - W: [0] apply lanes, [1] apply core. R: [3:0] lane apply pending by lane, the automatic one after a lane reset included, [4] core apply pending
    * - 0x014
      - CMD
      - W
@@ -426,12 +433,22 @@ and ``APPLY[4]`` reads 1 meanwhile. An apply counts as pending from the data
 phase of its APPLY write. The values sent are those in the registers while the
 apply is pending, which cannot change because such writes are refused.
 
-A lane shadow returns to the LINK reset value when its lane is reset, and the
-core shadows return to the reset values of their registers when the core is
-reset. The register file keeps the values that software wrote, so an apply
-after either reset brings them back. After a core reset the link is not
-released until a core apply has reached the core, so software must write
-``APPLY[1]`` after every core reset, even to keep the reset values.
+A lane shadow holds the LINK reset value while its lane is in reset. When the
+register file sees the reset end, it sends that lane the LINK of the last lane
+apply again through the lane's own handshake, and ``APPLY[N]`` reads 1 until
+the lane acknowledges. LINK writes and lane applies are refused meanwhile, as
+for any pending lane apply. The register file records that LINK at every lane
+apply, and ``hresetn`` leaves the record, so a lane reset after ``hresetn``
+still gets the applied value back although LINK reads its reset value. A core
+reset clears the record, because the core then holds the reset values. A lane
+reset after a core reset therefore leaves that lane at the LINK reset value
+until the next lane apply.
+
+The core shadows return to the reset values of their registers when the core is
+reset. The register file keeps the values that software wrote, so a core apply
+brings them back. After a core reset the link is not released until a core
+apply has reached the core, so software must write ``APPLY[1]`` after every
+core reset, even to keep the reset values.
 
 A write of 1 to a bit of CMD sends that command to the core as a one-cycle
 pulse. Commands that the capture's state does not take (section 5) are ignored.
@@ -456,7 +473,9 @@ resource is given below.
    * - APPLY with bit 0 set while the register file sees any lane's reset level
      - One wait state, then ERROR. Nothing is sent to any lane or to the core.
    * - Lane apply in flight when a lane is reset
-     - The lane's pending bit clears when that lane's reset level reaches the register file, and the request to that lane is lost.
+     - The lane's pending bit clears when that lane's reset level reaches the register file, and the request to that lane is lost. When the reset ends, the LINK of that apply is sent to the lane again.
+   * - APPLY with bit 0 set as the automatic apply after a lane reset starts
+     - Either ERROR, and the reset lane ends with the LINK of the last lane apply, or OKAY, and every lane ends with the LINK written.
    * - Lane apply to a lane whose clock has stopped
      - The lane's pending bit stays set until the clock returns, and LINK writes and lane applies are refused meanwhile. Core registers and core applies are not affected.
    * - APPLY with bit 1 set while the register file sees the core's reset level
