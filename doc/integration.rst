@@ -17,11 +17,12 @@ copies. Its function, ports and registers are specified in the Astragal-JRX
 Lane Engine: Specification and Interface documents. These notes give what the
 chip needs around it.
 
-The released layout was built and signed off by ``make signoff`` from a clean
-checkout of commit 4b0d6eb (run record R9). That run ended in SIGNOFF PASS, and
-every project check passed on the same layout. Every figure below names the run
-that it comes from, and a figure that rests on the macros' typical-only views is
-an estimate (section 7).
+The released layout was built by ``make signoff`` from a clean checkout of
+commit 4b0d6eb (run record R9). The whole sign-off of that run ended in SIGNOFF
+PASS, and every project check passed on the same layout. The placed-cell target
+is still open (section 10). Every figure below names the run that it comes
+from, and a figure that rests on the macros' typical-only views is an estimate
+(section 7).
 
 2 Views Handed Off
 ==================
@@ -30,9 +31,12 @@ The views that chip integration reads are listed below. Those that the
 requirements allow in the repository are committed in views/. The netlist, the
 parasitics and the GDS are built by ``make handoff`` into build/handoff/ and are
 not committed, because the requirements keep netlists, SPEF and GDS out of the
-repository. Every view comes from the routed layout of commit 4b0d6eb (R9), and
-the whole sign-off rebuilds the committed views and compares them with their
-copies.
+repository. Every view comes from the routed layout of commit 4b0d6eb (R9).
+The whole sign-off rebuilds the committed views and compares them with their
+copies. R9 ran before that comparison was configured, but below their first
+line the committed abstract, func constraints and timing views equal those that
+R9 built. The shift constraints were first written after R9, from the same
+layout.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -247,17 +251,17 @@ The adjacent PHY launches ``rx_dataN`` with the rx_clkN edge that it drives at
 the block's pin, one tree insertion before the lane's port registers see it.
 The constraints therefore take the launch from the ideal port clock and put the
 tree on the capture side only, in synthesis, layout and sign-off alike. Hold
-repair pads the lane inputs for this (1,517 hold cells, Specification, section
-12). In R9 the worst hold of the whole block is +11.4 ps at FF on
+repair pads the lane inputs for this with 1,517 hold cells (Specification,
+section 12). In R9 the worst hold of the whole block is +11.4 ps at FF on
 ``scan_in[5]``, and every lane input has at least that slack.
 
-The pin requirements of the released layout, read from the committed timing
-views, are given below (R9 layout, ps). For inputs they are the largest setup
-and hold values of each group over input transitions of up to 80 ps. For outputs
-they are the range of clock-to-output delay over the same transitions at the
-budgeted load. Every figure counts from the clock edge at the block's pin, so it
-already contains the block's own tree. ``hburst`` and ``hprot`` are ignored by
-the slave and have no arcs, and ``scan_out`` has none in func.
+The committed timing views give the block's requirements at its pins, counted
+from the clock edge at the pin, so they already contain the block's own tree.
+The input requirements of the released layout are given below (R9 layout). Each
+is the largest setup or hold value of its group over clock and data transitions
+of up to 80 ps. A negative hold means that the data may change that long before
+the clock edge. ``hburst`` and ``hprot`` are ignored by the slave and have no
+arcs.
 
 .. list-table:: Pin requirements from the timing views, R9 layout (ps)
    :header-rows: 1
@@ -298,6 +302,10 @@ the slave and have no arcs, and ``scan_out`` has none in func.
      - 46.6
      - 26.8
      - 45.0
+
+The clock-to-output delays are given below in the same way, as the range over
+clock transitions of up to 80 ps at the budgeted load. ``scan_out`` has no arc
+in func, where ``test_mode`` holds it at 0.
 
 .. list-table:: Clock to output from the timing views, R9 layout (ps)
    :header-rows: 1
@@ -454,9 +462,9 @@ simulation without cell delays, so glitch power is left out.
    * - Total
      - 61.98 mW
 
-The internal, switching and leakage power of the cells and macros add up to
-47.18 mW (leakage 1.20 mW). The remaining 14.80 mW is the fixed macro power
-above, which the total includes.
+The internal, switching and leakage power that the Liberty views give for the
+cells and macros add up to 47.18 mW, of which 1.20 mW is leakage. The other
+14.80 mW of the total is the fixed macro power added for the IR-drop rule.
 
 7 Macros and Estimates
 ======================
@@ -557,8 +565,8 @@ software must do after each reset alone is given below.
      - The core holds the register reset values (8b/10b, F = 2, K = 32, identity crossbar, zero masks) and does not release the link until a core apply arrives. The capture is idle, the counters are 0, and the trigger index is 0xFF.
      - Wait until status reads no longer return ERROR (CMD and APPLY core get ERROR until then too). Write APPLY with both bits set and wait until APPLY reads 0, then arm the capture. The core apply is needed even when the reset values are wanted. The lane apply restores the automatic apply after later lane resets, which a core reset clears. In 8b/10b the converter must then re-initialize the link.
    * - rx_rstN_n
-     - When the reset ends, the register file sends lane N the LINK of the last lane apply again, and ``APPLY[N]`` reads 1 until the lane has taken it. If the link was released, the release is withdrawn with a lane error on lane N.
-     - Nothing, unless no lane apply has been made since the last core reset. Lane N then runs the LINK reset value, and software must write APPLY lanes once the reset has ended and wait for ``APPLY[3:0]`` to clear. In 8b/10b the converter must then re-initialize the link.
+     - If the link was released, the release is withdrawn with a lane error on lane N. When the reset ends, the register file sends lane N the LINK of the last lane apply again, and ``APPLY[N]`` reads 1 until the lane has taken it. A core reset after that apply cancels this, and lane N then runs the LINK reset value.
+     - None in the register file, unless a core reset came after the last lane apply. Software then writes APPLY lanes once the reset has ended and waits for ``APPLY[3:0]`` to clear. In 8b/10b the converter must re-initialize the link in either case.
 
 10 Known Limits
 ===============
@@ -566,11 +574,11 @@ software must do after each reset alone is given below.
 The placed-cell target of about 50,000 cells is missed. R9 synthesized 62,804
 cells and placed 70,830 standard cells, with one trigger stage, the setting
 nearest the target. In the synthesis trial R10, 11,495 of the synthesized cells
-were inverters behind the QN-only scan flops, and synthesis with the register
-policy relaxed gave 62,672 cells and was not taken, because it would also let equal
-registers merge, which the synchronizers must not allow. The planned size is
-corrected with these figures in the Specification, section 12, and no function
-was cut.
+were inverters behind the QN-only scan flops. Letting registers hold their
+complement removed only 140 cells (62,672), and that policy would also let
+equal registers merge, which the synchronizers must not allow, so it was not
+taken. The planned size is corrected with these figures in the Specification,
+section 12, and no function was cut.
 
 The deskew range depends on the configuration. The ranges stated in the
 Specification, section 6.6, are repeated below for the link's designers.
