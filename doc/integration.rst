@@ -19,8 +19,8 @@ chip needs around it.
 
 The released layout was built by ``make signoff`` from a clean checkout of
 commit 4b0d6eb (run record R9). The whole sign-off of that run ended in SIGNOFF
-PASS, and every project check passed on the same layout. The placed-cell target
-is still open (section 10). Every figure below names the run that it comes
+PASS, and the project checks passed on the same layout. The placed-cell target
+is still open (section 10). Each figure below names the run that it comes
 from, and a figure that rests on the macros' typical-only views is an estimate
 (section 7).
 
@@ -31,7 +31,7 @@ The views that chip integration reads are listed below. Those that the
 requirements allow in the repository are committed in views/. The netlist, the
 parasitics and the GDS are built by ``make handoff`` into build/handoff/ and are
 not committed, because the requirements keep netlists, SPEF and GDS out of the
-repository. Every view comes from the routed layout of commit 4b0d6eb (R9).
+repository. All views come from the routed layout of commit 4b0d6eb (R9).
 The whole sign-off rebuilds the committed views and compares them with their
 copies. R9 ran before that comparison was configured, but below their first
 line the committed abstract, func constraints and timing views equal those that
@@ -127,7 +127,7 @@ insertion come from the project's clock check on the routed layout without
 derates, with insertion measured from the pin to the latest sink. The mean
 arrival is that of the registers on the clock's ports, as the sign-off clock
 check reports it, and it is the reference of the port budgets in section 4.
-core_clk and every rx_clk must stay within 80 ps of skew and 350 ps of
+core_clk and each rx_clk must stay within 80 ps of skew and 350 ps of
 insertion. hclk has no such limit and is reported only.
 
 .. list-table:: Clock trees, R9 (ps)
@@ -191,8 +191,8 @@ figures include the macro clock pins and are therefore estimates.
 ==============
 
 The budgets of the func constraints are given below. The lane inputs count from
-the rx_clkN edge at the pin. Every other port counts from the mean arrival of
-its clock at the port registers (section 3), so the chip must add that arrival
+the rx_clkN edge at the pin. All other ports count from the mean arrival of
+their clock at the port registers (section 3), so the chip must add that arrival
 when it times the partner logic from the same constraints. The early budget of
 every port is the clock edge (0 ns), so each port gets a real hold check.
 
@@ -242,8 +242,8 @@ every port is the clock edge (0 ns), so each port gets a real hold check.
      -
      -
 
-Every input is driven by a BUFx4_ASAP7_75t_R. ``scan_en`` and ``test_mode`` are
-held at 0 by case analysis in func and at 1 in shift. In shift every port is
+All inputs are driven by a BUFx4_ASAP7_75t_R. ``scan_en`` and ``test_mode`` are
+held at 0 by case analysis in func and at 1 in shift. In shift all ports are
 budgeted at 4 ns (40% of the 10 ns period) from the mean arrival of its clock,
 the lane inputs included.
 
@@ -253,7 +253,7 @@ The constraints therefore take the launch from the ideal port clock and put the
 tree on the capture side only, in synthesis, layout and sign-off alike. Hold
 repair pads the lane inputs for this with 1,517 hold cells (Specification,
 section 12). In R9 the worst hold of the whole block is +11.4 ps at FF on
-``scan_in[5]``, and every lane input has at least that slack.
+``scan_in[5]``, and no lane input has less slack.
 
 The committed timing views give the block's requirements at its pins, counted
 from the clock edge at the pin, so they already contain the block's own tree.
@@ -358,7 +358,7 @@ reset needs its clock running.
      - deasserted synchronously to hclk by the fabric, no synchronizer
      - 2 hclk cycles
 
-At power-up every reset must be low while its clock runs for at least the time
+At power-up each reset must be low while its clock runs for at least the time
 above. The resets may then be released in any order. Each domain tells the
 others of its reset through a level held until they have seen it, so a request
 between two domains waits until both are out of reset and have seen it, about 10
@@ -537,7 +537,7 @@ netlist (R9).
 The chains hold all 10,881 registers. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``, and the scan pins lie on the south edge (``scan_in`` at x =
 144.2 to 147.3 um, ``scan_out`` at x = 87.6 to 89.0 um). Shift mode has
-``scan_en`` and ``test_mode`` at 1 and a 100 MHz clock on every clock port. The
+``scan_en`` and ``test_mode`` at 1 and a 100 MHz clock on all clock ports. The
 scan flops are SDFH cells, which have only an inverted output, so every flop
 inverts the shifted data and a chain of odd length inverts as a whole. The
 clock gates take ``scan_en`` on their SE pin, so every register shifts. Each
