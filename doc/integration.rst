@@ -255,86 +255,10 @@ repair pads the lane inputs for this with 1,517 hold cells (Specification,
 section 12). In R9 the worst hold of the whole block is +11.4 ps at FF on
 ``scan_in[5]``, and no lane input has less slack.
 
-The committed timing views give the block's requirements at its pins, counted
-from the clock edge at the pin, so they already contain the block's own tree.
-The input requirements of the released layout are given below (R9 layout). Each
-is the largest setup or hold value of its group over clock and data transitions
-of up to 80 ps. A negative hold means that the data may change that long before
-the clock edge. ``hburst`` and ``hprot`` are ignored by the slave and have no
-arcs.
-
-.. list-table:: Pin requirements from the timing views, R9 layout (ps)
-   :header-rows: 1
-
-   * - Ports
-     - Clock
-     - Setup SS
-     - Hold SS
-     - Setup FF
-     - Hold FF
-   * - rx_data0 to rx_data3
-     - rx_clkN
-     - 418.1
-     - -137.9
-     - 177.9
-     - -47.0
-   * - AHB inputs
-     - hclk
-     - 581.4
-     - 64.5
-     - 267.4
-     - 56.2
-   * - scan_in of chains 0 to 3
-     - rx_clkN
-     - 117.7
-     - 49.9
-     - 45.9
-     - 44.6
-   * - scan_in of chains 4 to 13
-     - core_clk
-     - 69.0
-     - 139.1
-     - 0.5
-     - 99.5
-   * - scan_in of chains 14 and 15
-     - hclk
-     - 83.2
-     - 46.6
-     - 26.8
-     - 45.0
-
-The clock-to-output delays are given below in the same way, as the range over
-clock transitions of up to 80 ps at the budgeted load. ``scan_out`` has no arc
-in func, where ``test_mode`` holds it at 0.
-
-.. list-table:: Clock to output from the timing views, R9 layout (ps)
-   :header-rows: 1
-
-   * - Ports
-     - Clock
-     - Load
-     - SS
-     - FF
-   * - smp_*
-     - core_clk
-     - 10 fF
-     - 333.5 to 482.5
-     - 186.1 to 252.5
-   * - evt_*
-     - core_clk
-     - 10 fF
-     - 338.8 to 443.3
-     - 188.3 to 234.6
-   * - hrdata
-     - hclk
-     - 4 fF
-     - 321.7 to 1,098.1
-     - 171.6 to 548.0
-   * - hreadyout, hresp, irq
-     - hclk
-     - 4 fF
-     - 248.5 to 421.3
-     - 136.4 to 221.9
+The committed timing views give the block's requirements at its pins,
+counted from the clock edge at the pin, so they already contain the block's
+own tree. Chip timing should read them, or the netlist and parasitics, rather
+than the budgets above.
 
 5 Resets and Sequencing
 =======================
@@ -462,9 +386,10 @@ simulation without cell delays, so glitch power is left out.
    * - Total
      - 61.98 mW
 
-The internal, switching and leakage power that the Liberty views give for the
-cells and macros add up to 47.18 mW, of which 1.20 mW is leakage. The other
-14.80 mW of the total is the fixed macro power added for the IR-drop rule.
+The internal, switching and leakage power that the Liberty views give add up
+to 47.18 mW, of which 1.20 mW is leakage. Sign-off adds the specification's
+fixed macro power of 2.5 mW for each 256x64 macro and 1.2 mW for each
+two-clock macro (14.80 mW), so the macro figure is an estimate.
 
 7 Macros and Estimates
 ======================

@@ -186,7 +186,7 @@ slow one. What each reset does on its own is given below.
    * - Reset
      - Effect
    * - rx_rstN_n
-     - Lane N's front end returns to search and its write pointer is cleared. The lane's reset level holds its writes until the core has seen it, and the core holds and clears lane N's read side meanwhile. If the link is released, the release is withdrawn, a lane error is counted for lane N and a restart request is raised to it. Lane N's configuration shadow returns to the LINK reset value. A lane apply pending for lane N is dropped.
+     - Lane N's front end returns to search and its write pointer is cleared. The lane's reset level holds its writes until the core has seen it, and the core holds and clears lane N's read side meanwhile. If the link is released, the release is withdrawn, a lane error is counted for lane N and a restart request is raised to it. Lane N's configuration shadow holds the LINK reset value during the reset, and when the reset ends the register file sends the lane the LINK of the last lane apply again (Interface, section 7). A lane apply pending for lane N is dropped.
    * - core_rst_n
      - The core domain is reset. The write sides of the buffers keep running, and after the reset each read side steps up to its write pointer (section 6.2). The core shadows return to the register reset values, the capture returns to idle, and the counters return to zero. A core apply, command, status read or interrupt event in flight is lost. No sample set or event is presented until the next release, and the link is not released again until a core apply has reached the core, so software must apply the core configuration after every core reset.
    * - hresetn
