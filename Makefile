@@ -23,6 +23,10 @@ FLOW           := $(BUILD)/flow
 CONFIG         := signoff/astragal_jrx.toml
 NETLIST        := $(SYNTH)/astragal_jrx.v
 
+# Generated records name the commit of the layout they were made from. Give
+# LAYOUT_COMMIT on the command line when the layout comes from another checkout.
+LAYOUT_COMMIT  ?= $(shell scripts/layout_commit.sh)
+
 # design.json holds the one list of sources, clocks and bench runs
 design_field    = $(shell python3 scripts/design_field.py $(1))
 RTL_FILES      := $(call design_field,files)
