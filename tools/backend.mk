@@ -1,5 +1,5 @@
 # =============================================================================
-# backend.mk : hand-off views, GDS and layout picture
+# backend.mk : hand-off views, GDS and layout pictures
 # =============================================================================
 
 # The stages from the clock tree to the finish run through the layout rule of
@@ -8,6 +8,7 @@ FINISH_STAGE   := 9_finish
 FINAL_VIEWS    := $(addprefix $(FLOW)/final.,odb def v spef)
 FINAL_GDS      := $(FLOW)/final.gds
 LAYOUT_PICTURE := doc/layout.png
+PLACEMENT_PICTURE := doc/placement.png
 
 PYTHON_EXE     ?= python3
 KIT_LEFS       := $(KIT)/lef/asap7_tech_1x_201209.lef \
@@ -21,7 +22,7 @@ cts: $(FLOW)/6_cts.odb
 route: $(FLOW)/8_drt.odb
 finish: $(FINAL_VIEWS)
 gds: $(FINAL_GDS)
-picture: $(LAYOUT_PICTURE)
+picture: $(LAYOUT_PICTURE) $(PLACEMENT_PICTURE)
 
 # sign-off reads the GDS beside the final DEF
 layout: $(FINAL_GDS)
@@ -51,6 +52,29 @@ $(LAYOUT_PICTURE): $(FLOW)/final.def scripts/layout_picture.tcl
 	  openroad -gui -no_init -exit scripts/layout_picture.tcl > $(FLOW)/layout_picture.log 2>&1 \
 	  || { tail -n 20 $(FLOW)/layout_picture.log; exit 1; }
 	@tail -n 1 $(FLOW)/layout_picture.log
+
+# -----------------------------------------------------------------------------
+# Placement picture (OpenROAD, then KLayout)
+# -----------------------------------------------------------------------------
+# OpenROAD sorts the placed cells of the final DEF into units, and KLayout
+# draws them with the macros, the pin groups and a legend
+PICTURE        := $(BUILD)/picture
+PLACEMENT_UNITS := $(PICTURE)/placement_units.csv
+
+$(PLACEMENT_UNITS): $(FLOW)/final.def scripts/placement_units.tcl
+	@mkdir -p $(PICTURE)
+	@rm -f $@
+	@JRX_ROOT=$(CURDIR) JRX_BUILD=$(CURDIR)/$(FLOW) JRX_DEF=$(abspath $<) JRX_TABLE=$(abspath $@) \
+	  openroad -no_init -exit scripts/placement_units.tcl > $(PICTURE)/placement_units.log 2>&1 \
+	  || { tail -n 20 $(PICTURE)/placement_units.log; exit 1; }
+	@test -s $@ || { echo "picture: no $@ written, log $(PICTURE)/placement_units.log"; exit 1; }
+	@grep -E '^cells:' $(PICTURE)/placement_units.log
+
+$(PLACEMENT_PICTURE): $(PLACEMENT_UNITS) scripts/placement_picture.py
+	@commit='$(LAYOUT_COMMIT)'; [ -n "$$commit" ] || { echo "picture: no layout commit"; exit 1; }; \
+	 $(PYTHON_EXE) scripts/placement_picture.py --table $< --output $@ --label "commit $${commit:0:7}$${commit:40}" \
+	   > $(PICTURE)/placement_picture.log 2>&1 || { tail -n 20 $(PICTURE)/placement_picture.log; exit 1; }
+	@cat $(PICTURE)/placement_picture.log
 
 # -----------------------------------------------------------------------------
 # Hand-off views (laypnr), one session each

@@ -60,6 +60,9 @@ JRX_CORNER=$(2) JRX_TABLE=$(CURDIR)/$(3) JRX_CASE=$(4) \
   laypnr -exit -no_init -no_splash -threads $(CHECK_THREADS) -log $(5) $(1) > /dev/null
 endef
 
+# The table also lands in runs/, to be committed after a release run
+GRAY_RECORD    := runs/gray_table.rst
+
 check-gray:
 	@mkdir -p $(CHECK); rm -f $(CHECK)/gray_*.csv
 	@status=0; \
@@ -69,7 +72,7 @@ check-gray:
 	   $(call show_results,$(CHECK)/gray_$$corner.log); \
 	 done; \
 	 python3 scripts/gray_table.py --ss $(CHECK)/gray_SS.csv --ff $(CHECK)/gray_FF.csv \
-	   --rst $(CHECK)/gray_table.rst || status=1; \
+	   --rst $(CHECK)/gray_table.rst --record $(GRAY_RECORD) --commit '$(LAYOUT_COMMIT)' || status=1; \
 	 exit $$status
 
 check-clocks:
