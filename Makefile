@@ -57,7 +57,7 @@ include tools/backend.mk
 
 help:
 	@echo "targets: unit bench model synth floorplan place layout equiv early signoff"
-	@echo "         gds handoff check-placed check-floorplan ci clean"
+	@echo "         gds handoff picture check-placed check-floorplan worst-paths ci clean"
 	@echo "settings: TRIGGER_STAGES=$(TRIGGER_STAGES) THREADS=$(THREADS) SEED=$(SEED)"
 
 # -----------------------------------------------------------------------------
@@ -201,8 +201,9 @@ check-floorplan: $(FLOW)/$(PLACED_STAGE).odb
 # The release run. From a clean checkout it builds synthesis, every layout
 # stage, the GDS and the hand-off views, runs the whole sign-off with its
 # figures recorded in runs/signoff.csv, then the project's own checks on the
-# same layout. Both of the last two run even after the other fails, so that
-# one pass shows every miss; the log of each lands in build/release.
+# same layout and the excerpt of sign-off's worst paths. The last three run
+# even after another fails, so that one pass shows every miss; the log of each
+# lands in build/release.
 RELEASE        := $(BUILD)/release
 
 signoff:
@@ -211,6 +212,7 @@ signoff:
 	@status=0; \
 	 signoff run $(CONFIG) --record 2>&1 | tee $(RELEASE)/signoff.log || status=1; \
 	 $(MAKE) --no-print-directory checks 2>&1 | tee $(RELEASE)/checks.log || status=1; \
+	 $(MAKE) --no-print-directory worst-paths 2>&1 | tee $(RELEASE)/worst_paths.log || status=1; \
 	 exit $$status
 
 # Each step runs even after another fails, so that one landing shows every
