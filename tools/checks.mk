@@ -16,8 +16,8 @@ CHECK_SPEF     ?= $(if $(filter $(ROUTED_STAGES),$(CHECK_STAGE)),$(CURDIR)/$(FLO
 
 CHECK_STEPS    := gray clocks slvt scan xcheck
 
-.PHONY: checks check-cases $(addprefix check-,$(CHECK_STEPS)) \
-        case-gray case-clocks case-slvt case-scan case-xcheck
+.PHONY: checks check-cases $(addprefix check-,$(CHECK_STEPS)) worst-paths \
+        case-gray case-clocks case-slvt case-scan case-xcheck case-worst-paths
 
 # Each check runs even after another fails, so that one run shows every miss
 checks:
@@ -73,6 +73,38 @@ check-gray:
 	 done; \
 	 python3 scripts/gray_table.py --ss $(CHECK)/gray_SS.csv --ff $(CHECK)/gray_FF.csv \
 	   --rst $(CHECK)/gray_table.rst --record $(GRAY_RECORD) --commit '$(LAYOUT_COMMIT)' || status=1; \
+	 exit $$status
+
+# -----------------------------------------------------------------------------
+# Worst paths of the signed-off layout (OpenROAD)
+# -----------------------------------------------------------------------------
+# The sessions run sign-off's own timer on its layout and parasitics, because
+# laypnr's delays of some AO33 arcs came out up to 25 ps slower than the timer
+# of sign-off (commit 4b0d6eb, g_lane[2].u_lane_rx.lock), and the excerpt must
+# explain sign-off's slacks. Each session takes about 3.5 minutes.
+SIGNOFF_OUT    := $(BUILD)/signoff/astragal_jrx
+WORST_RECORD   := runs/worst_paths.rst
+PATH_SESSIONS  := func:SS func:FF shift:SS shift:FF
+
+# $(call path_session,MODE,CORNER,TABLE_DIR)
+define path_session
+JRX_ROOT=$(CURDIR) JRX_BUILD=$(CURDIR)/$(FLOW) JRX_DB=$(CURDIR)/$(SIGNOFF_OUT)/layout/final.odb \
+JRX_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/$(2).spef JRX_LIBERTY_COPIES=$(CURDIR)/$(SIGNOFF_OUT)/liberty \
+JRX_MODE=$(1) JRX_CORNER=$(2) \
+JRX_TABLE=$(CURDIR)/$(3)/worst_$(1)_$(2).tsv \
+  openroad -exit -no_init -threads $(CHECK_THREADS) scripts/worst_paths.tcl > $(3)/worst_$(1)_$(2).log 2>&1
+endef
+
+worst-paths:
+	@mkdir -p $(CHECK); rm -f $(CHECK)/worst_*.tsv
+	@status=0; \
+	 for session in $(PATH_SESSIONS); do \
+	   mode=$${session%:*}; corner=$${session#*:}; log=$(CHECK)/worst_$${mode}_$${corner}.log; \
+	   $(call path_session,$${mode},$${corner},$(CHECK)) || status=1; \
+	   grep -E '^(FAIL  |WORST PATHS)' $$log || tail -n 5 $$log; \
+	 done; \
+	 python3 scripts/worst_paths.py --tables $(CHECK) --signoff $(SIGNOFF_OUT)/timing \
+	   --rst $(CHECK)/worst_paths.rst --record $(WORST_RECORD) --commit '$(LAYOUT_COMMIT)' || status=1; \
 	 exit $$status
 
 check-clocks:
@@ -176,7 +208,7 @@ CASES          := $(CHECK)/cases
 # $(call expect,LOG,PATTERN,MESSAGE)
 expect = grep -Eq "$(2)" $(1) && echo "$(3)" || { echo "not as expected ($(3)), log $(1)"; exit 1; }
 
-check-cases: case-gray case-clocks case-slvt case-scan case-xcheck
+check-cases: case-gray case-clocks case-slvt case-scan case-xcheck case-worst-paths
 	@echo "check-cases: every bad input caught"
 
 case-gray:
@@ -188,6 +220,14 @@ case-gray:
 	@! python3 scripts/gray_table.py --ss tests/cases/gray_truncated.csv --ff tests/cases/gray_truncated.csv \
 	   --rst $(CASES)/gray_truncated.rst > $(CASES)/gray_truncated.log
 	@$(call expect,$(CASES)/gray_truncated.log,^FAIL  .* lacks lane 1 read,case gray_truncated: caught)
+
+# Session tables whose slack on one path is 20 ps below sign-off's
+case-worst-paths:
+	@mkdir -p $(CASES)
+	@! python3 scripts/worst_paths.py --tables tests/cases/worst_paths_stale \
+	   --signoff tests/cases/worst_paths_stale/signoff --rst $(CASES)/worst_paths_stale.rst \
+	   > $(CASES)/worst_paths_stale.log
+	@$(call expect,$(CASES)/worst_paths_stale.log,^FAIL  func SS setup core_clk: 50.0 ps against sign-off's 70.0 ps,case worst_paths_stale: caught)
 
 case-clocks:
 	@mkdir -p $(CASES)
