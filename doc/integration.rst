@@ -190,8 +190,8 @@ reset needs its clock running.
 
 The resets may be released in any order. Each domain tells the others of its
 reset through a level held until they have seen it, so a request between two
-domains waits until both are out of reset and have seen it, about 10 to 15 hclk
-cycles after ``hresetn`` rises. A lane whose clock has stopped cannot reset, so
+domains waits until both are out of reset and have seen it (Specification,
+section 8.2, gives the hclk cycles after ``hresetn`` rises). A lane whose clock has stopped cannot reset, so
 ``rx_rstN_n`` must be held low until rx_clkN runs and then for at least 4 of its
 cycles. The effect of each reset alone is given in the Specification, section
 2.3.

@@ -838,9 +838,37 @@ reset-level path, so a request that a reset disturbs never arrives ahead of
 that reset. While either side is in reset, and for the guard after, the receiver
 copies the incoming request into its reference flop and issues nothing, so a
 reset on one side never fires a command on the other. The sender holds new
-requests until the other side has seen the end of every reset, about 10 to 15
-hclk cycles after ``hresetn`` rises. A request caught by a reset on either side
-is taken whole or lost, never mixed and never twice.
+requests until the other side has seen the end of every reset. A request caught
+by a reset on either side is taken whole or lost, never mixed and never twice.
+
+An ``hresetn`` that begins while the core still returns the level of the
+previous one cannot trust the return that follows. The hclk side then raises
+its level once more after that return has ended, and the exchange runs twice.
+At the nominal clocks this happens when ``hresetn`` stays high for exactly
+seven hclk cycles between two resets. Core events are dropped until the core
+sees the level fall, and again while the repeated level is up.
+
+The earliest transfers after ``hresetn`` rises are given below. Edges are
+rising hclk edges, the first that samples ``hresetn`` high being edge 1. The
+counts hold at every phase of core_clk against hclk for hclk at 250 MHz and
+core_clk at 1.0 GHz. A slower core_clk can only lengthen them, and a slower hclk
+can shorten them.
+
+.. list-table:: Transfers after hresetn
+   :header-rows: 1
+
+   * - Transfer
+     - One exchange
+     - Repeated exchange
+   * - Edge that ends a status read placed in the first cycle
+     - 18
+     - 25
+   * - Edge that sets the first core event in IRQSTAT
+     - 13 or 14
+     - 13 or 14
+   * - hclk cycles after the rise from which every core event is kept
+     - 15
+     - 15
 
 The lane configuration is sent by a request and acknowledge handshake for each
 lane. The lane takes a copy made in hclk when its request is sent, so a slow
