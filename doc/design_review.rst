@@ -239,7 +239,8 @@ below with their effect and the test added for each. Sign-off counts only the
 top-level runs, so a mutant killed in a unit testbench still survives there.
 Each unit testbench kill was shown by running that testbench on a scratch copy
 of the RTL with the mutant put in by hand. After the tests were added, the check
-caught 26 of 30 and 19 of 20.
+caught 26 of 30 and 19 of 20, and on commit 2cf88b2, with test=resets extended
+for mutant 102, 26 of 30 and 20 of 20.
 
 .. list-table:: Mutant survivors
    :header-rows: 1
@@ -273,6 +274,6 @@ caught 26 of 30 and 19 of 20.
      - jrx_ebuf unit testbench: lane 3 stopped with the longest watchdog, so that the other buffers fill while nothing is read. The oldest entries must be read in order, with the gap mark on the word after the dropped ones.
      - caught by the unit testbench, survives in sign-off because no run fills a buffer that is not being read (the window and the occupancy limit act first)
    * - 102, ``jrx_reset_peer.sv`` line 65, ``!echo`` stuck at 0 in ``level_out`` of ``u_status_cdc.u_hclk_peer``
-     - After an ``hresetn`` that meets the echo of the previous one, the hclk side does not raise its level a second time.
-     - None. The level of every ``hresetn`` stays high for at least 8 hclk cycles, which the core at 1.0 GHz always samples, so the core has seen the second reset and its echo answers it. The second raise only repeats the exchange. Without it, status reads stop waiting and core events stop being dropped a few hclk cycles sooner after the second reset, and the specification does not fix that time (Specification, section 8.2, gives about 10 to 15 hclk cycles).
-     - survives
+     - After an ``hresetn`` that meets the echo of the previous one, the hclk side does not raise its level a second time. A status read placed in the first cycle after the rise then ends at hclk edge 19 instead of 25 (Specification, section 8.2), and core events that reach the core 11 to 14 hclk cycles after the rise are kept instead of dropped. The first event reaches IRQSTAT at the same edge either way.
+     - jrx_status_cdc unit testbench: two ``hresetn`` pulses with every gap from 1 to 12 high cycles, at eight core phases, with the read end, the first IRQSTAT event and a trigger event 15 to 20 hclk cycles after the rise checked. test=resets: a second ``hresetn`` after seven high cycles and a status read in the first cycle, which must end at edge 25.
+     - caught by test=resets and by the unit testbench
