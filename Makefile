@@ -48,11 +48,11 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/backend.mk
 
-.PHONY: help unit bench model synth floorplan place layout equiv early signoff \
+.PHONY: help unit bench sweep case-throughput case-sweep model synth floorplan place layout equiv early signoff \
         check-placed check-floorplan ci ci-% clean FORCE
 
 help:
-	@echo "targets: unit bench model synth floorplan place layout equiv early signoff"
+	@echo "targets: unit bench sweep model synth floorplan place layout equiv early signoff"
 	@echo "         gds handoff check-placed check-floorplan ci clean"
 	@echo "settings: TRIGGER_STAGES=$(TRIGGER_STAGES) THREADS=$(THREADS) SEED=$(SEED)"
 
@@ -97,6 +97,51 @@ bench:
 
 model:
 	model/murphi/run.sh
+
+# -----------------------------------------------------------------------------
+# Constant-latency sweep: the skew run with many random sessions
+# -----------------------------------------------------------------------------
+# The table is copied into runs/ only when every session passes.
+SESSIONS       ?= 120
+SWEEP          := $(BUILD)/sweep
+SWEEP_ARGS     := +test=skew +seed=$(SEED) +sessions=$(SESSIONS)
+SWEEP_TABLE    := runs/latency_sweep.csv
+
+sweep:
+	@mkdir -p $(SWEEP) $(BUILD)/sim
+	@status=0; \
+	 $(call simulate,tb/jrx_tb.f,$(BENCH_TOP),$(SWEEP_ARGS) $(EXTRA_PLUSARGS) +period_ns=$(FIRST_PERIOD),$(SWEEP)/sweep.log) || status=$$?; \
+	 python3 scripts/latency_sweep.py $(SWEEP)/sweep.log --sessions $(SESSIONS) \
+	   --plusargs "$(strip $(SWEEP_ARGS) $(EXTRA_PLUSARGS))" --table $(SWEEP)/latency_sweep.csv || status=1; \
+	 [ $$status -eq 0 ] || { echo "sweep: FAIL, log $(SWEEP)/sweep.log"; exit 1; }
+	@cp $(SWEEP)/latency_sweep.csv $(SWEEP_TABLE)
+	@echo "sweep: PASS, table $(SWEEP_TABLE)"
+
+# Bad inputs of the bench figures: lanes slower than a link may run, and a
+# sweep beyond the deskew ranges
+BENCH_CASES    := $(BUILD)/bench_cases
+
+case-throughput:
+	@mkdir -p $(BENCH_CASES) $(BUILD)/sim
+	@$(call simulate,tb/jrx_tb.f,$(BENCH_TOP),+test=workload +seed=1 $$(cat tests/cases/throughput_slow_lanes.args) +period_ns=$(FIRST_PERIOD),$(BENCH_CASES)/throughput.log) || true
+	@grep -q "^BENCH FAIL" $(BENCH_CASES)/throughput.log && grep -Eq "^BENCH ERROR.* sample sets per us, at least" $(BENCH_CASES)/throughput.log \
+	  && echo "case throughput_slow_lanes: caught" \
+	  || { echo "case throughput_slow_lanes: not caught, log $(BENCH_CASES)/throughput.log"; exit 1; }
+
+case-sweep:
+	@mkdir -p $(BENCH_CASES)
+	@! $(MAKE) --no-print-directory sweep SESSIONS=6 SWEEP=$(BENCH_CASES)/sweep \
+	   SWEEP_TABLE=$(BENCH_CASES)/sweep_table.csv \
+	   EXTRA_PLUSARGS="$$(cat tests/cases/sweep_beyond_range.args)" > $(BENCH_CASES)/sweep_beyond_range.log 2>&1 \
+	  || { echo "case sweep_beyond_range: not caught, log $(BENCH_CASES)/sweep_beyond_range.log"; exit 1; }
+	@grep -q "^FAIL  sessions .* failed" $(BENCH_CASES)/sweep_beyond_range.log && echo "case sweep_beyond_range: caught" \
+	  || { echo "case sweep_beyond_range: not as expected, log $(BENCH_CASES)/sweep_beyond_range.log"; exit 1; }
+	@! python3 scripts/latency_sweep.py tests/cases/latency_sweep_spread.log --sessions 4 \
+	   --table $(BENCH_CASES)/latency_sweep_spread.csv > $(BENCH_CASES)/latency_sweep_spread.out \
+	  || { echo "case latency_sweep_spread: not caught"; exit 1; }
+	@grep -q "^FAIL  latencies seen: 7 8" $(BENCH_CASES)/latency_sweep_spread.out && echo "case latency_sweep_spread: caught" \
+	  || { echo "case latency_sweep_spread: not as expected, see $(BENCH_CASES)/latency_sweep_spread.out"; exit 1; }
+
 
 # -----------------------------------------------------------------------------
 # Synthesis
