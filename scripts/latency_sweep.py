@@ -8,7 +8,7 @@ import subprocess
 import sys
 
 COLUMNS = ["session", "code", "scrambled", "f", "k", "e", "skew0", "skew1", "skew2", "skew3",
-           "offset_ppm", "latency_cycles", "result"]
+           "extreme_phase", "offset_ppm", "latency_cycles", "result"]
 
 
 def git(*arguments):
@@ -97,6 +97,8 @@ def main():
         "F seen: " + " ".join(sorted({row["f"] for row in rows}, key=int)),
         "E seen: " + " ".join(sorted({row["e"] for row in rows if row["e"] != "-"}, key=int)),
         f"sessions with skews of both 0 and 40 words: {len(full_range)}",
+        "sessions whose earliest and latest lanes share phase and word boundary: {}".format(
+            sum(row["extreme_phase"] == "shared" for row in rows)),
         f"offsets from {min(offsets, default=0)} to {max(offsets, default=0)} ppm",
     ]
 
