@@ -125,6 +125,8 @@ sweep:
 # sweep beyond the deskew ranges
 BENCH_CASES    := $(BUILD)/bench_cases
 
+check-cases: case-throughput case-sweep
+
 case-throughput:
 	@mkdir -p $(BENCH_CASES) $(BUILD)/sim
 	@$(call simulate,tb/jrx_tb.f,$(BENCH_TOP),+test=workload +seed=1 $$(cat tests/cases/throughput_slow_lanes.args) +period_ns=$(FIRST_PERIOD),$(BENCH_CASES)/throughput.log) || true
