@@ -48,7 +48,7 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/backend.mk
 
-.PHONY: help unit bench model synth floorplan place layout equiv early signoff \
+.PHONY: help unit bench model synth floorplan place layout equiv early signoff fault-netlist \
         check-placed check-floorplan ci ci-% clean FORCE
 
 help:
@@ -166,6 +166,18 @@ else
 floorplan place layout:
 	@echo "$@: no layout stage scripts flow/N_NAME.tcl"; exit 1
 endif
+
+# -----------------------------------------------------------------------------
+# Linked netlist in place of the final DEF
+# -----------------------------------------------------------------------------
+# A planted crossing fault is judged on a fresh synthesis without a layout.
+# The linked netlist overwrites any routed final.def, so this target is meant
+# for the copies that the faults check makes.
+fault-netlist: $(NETLIST)
+	@mkdir -p $(FLOW)
+	@rm -f $(FLOW)/final.def
+	@$(call layout,scripts/linked_netlist.tcl,$(FLOW)/linked_netlist.log) || { tail -n 20 $(FLOW)/linked_netlist.log; exit 1; }
+	@test -s $(FLOW)/final.def || { echo "fault-netlist: no $(FLOW)/final.def written"; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Equivalence of the last layout stage with the RTL
