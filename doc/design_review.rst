@@ -229,3 +229,52 @@ the failing case given, and were reviewed in the same way.
      - A lane or core reset returns that domain's shadows to the register reset values, which the plan does not state. After a lane reset at F = 1, the lane replaces /F/ as for F = 2 and the sets after the ILAS are wrong.
      - None in the RTL. Software applies the lanes or the core again after such a reset (Integration Notes, section 9).
      - test=events (a link joined in data phase after lane resets) fails at this step, because the run does not apply the lanes again.
+
+5 Planted Faults
+================
+
+Each fault is a patch in tests/faults/ that undoes one fix. The sign-off
+faults check applies it to a copy of the project and expects the named item,
+which passes without the patch, to fail. The faults are listed below by the
+finding whose fix they undo.
+
+.. list-table:: Planted faults
+   :header-rows: 1
+
+   * - Finding
+     - Fault
+     - Failing item
+   * - R3
+     - octet_step_off
+     - bench run test=f8b10b (and every other 8b/10b run)
+   * - R4
+     - descrambler_cold
+     - bench run test=workload (and every scrambled 64b/66b run)
+   * - R5
+     - toggle_guard_off
+     - bench run test=toggles
+   * - S1
+     - anchor_pairing_off
+     - bench runs test=limits and test=skew
+   * - S2
+     - release_waits_deglitch
+     - bench run test=limits (and every 8b/10b run)
+   * - S3
+     - gearbox_unthrottled
+     - bench run test=gearbox, at the gearbox store assertion
+   * - S4
+     - request_path_short
+     - jrx_regs unit testbench (phantom request on a handshake)
+   * - S6
+     - lane_link_unrefused
+     - bench runs test=ahb and test=toggles
+   * - none
+     - gray_bit_unsynced
+     - sign-off crossings, in the release run only
+
+No top-level bench run catches request_path_short. With the request path no
+longer than the reset-level path, test=toggles still passes, so that fault is
+judged by the unit testbench alone. gray_bit_unsynced takes bit 0 of a buffer
+Gray write pointer into core_clk without its synchronizer. It needs a fresh
+synthesis and the crossing search, several minutes in all, so it is planted
+only at a release.

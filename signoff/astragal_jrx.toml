@@ -153,3 +153,58 @@ reason = "AHB-Lite burst and protection signals carry nothing a register slave n
 # -----------------------------------------------------------------------------
 [power]
 workload = "test=workload,seed=1"
+
+# -----------------------------------------------------------------------------
+# Planted faults, each undoing the fix of a review finding
+# -----------------------------------------------------------------------------
+[[fault]]
+name  = "anchor_pairing_off"
+patch = "tests/faults/anchor_pairing_off.patch"
+fails = "bench:run/test=limits,seed=1"
+
+[[fault]]
+name  = "release_waits_deglitch"
+patch = "tests/faults/release_waits_deglitch.patch"
+fails = "bench:run/test=limits,seed=1"
+
+[[fault]]
+name  = "octet_step_off"
+patch = "tests/faults/octet_step_off.patch"
+fails = "bench:run/test=f8b10b,seed=1"
+
+[[fault]]
+name  = "descrambler_cold"
+patch = "tests/faults/descrambler_cold.patch"
+fails = "bench:run/test=workload,seed=1"
+
+[[fault]]
+name  = "toggle_guard_off"
+patch = "tests/faults/toggle_guard_off.patch"
+fails = "bench:run/test=toggles,seed=1"
+
+# The top-level bench never meets the one-cycle race, so the unit testbench
+# of the register file and its crossings judges this one
+[[fault]]
+name    = "request_path_short"
+patch   = "tests/faults/request_path_short.patch"
+command = "make unit-jrx_regs"
+says    = "phantom request on handshake"
+
+[[fault]]
+name  = "lane_link_unrefused"
+patch = "tests/faults/lane_link_unrefused.patch"
+fails = "bench:run/test=ahb,seed=1"
+
+[[fault]]
+name  = "gearbox_unthrottled"
+patch = "tests/faults/gearbox_unthrottled.patch"
+fails = "bench:run/test=gearbox,seed=1"
+
+# Synthesis and the crossing search take several minutes, so this one runs at
+# a release only
+[[fault]]
+name    = "gray_bit_unsynced"
+patch   = "tests/faults/gray_bit_unsynced.patch"
+build   = "make fault-netlist THREADS=4"
+fails   = "crossings:unlisted/func"
+release = true
