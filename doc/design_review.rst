@@ -246,10 +246,10 @@ finding whose fix they undo.
      - Failing item
    * - R3
      - octet_step_off
-     - bench run test=f8b10b (and every other 8b/10b run)
+     - bench run test=f8b10b, and six other runs
    * - R4
      - descrambler_cold
-     - bench run test=workload (and every scrambled 64b/66b run)
+     - bench run test=workload, and seven other runs
    * - R5
      - toggle_guard_off
      - bench run test=toggles
@@ -258,7 +258,7 @@ finding whose fix they undo.
      - bench runs test=limits and test=skew
    * - S2
      - release_waits_deglitch
-     - bench run test=limits (and every 8b/10b run)
+     - bench run test=limits, and six other runs
    * - S3
      - gearbox_unthrottled
      - bench run test=gearbox, at the gearbox store assertion
