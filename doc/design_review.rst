@@ -265,6 +265,9 @@ finding whose fix they undo.
    * - S4
      - request_path_short
      - jrx_regs unit testbench (phantom request on a handshake)
+   * - S4
+     - request_path_short_crossings
+     - sign-off crossings (four stages on the apply requests), in the release run only
    * - S6
      - lane_link_unrefused
      - bench runs test=ahb and test=toggles
@@ -273,8 +276,10 @@ finding whose fix they undo.
      - sign-off crossings, in the release run only
 
 No top-level bench run catches request_path_short. With the request path no
-longer than the reset-level path, test=toggles still passes, so that fault is
-judged by the unit testbench alone. gray_bit_unsynced takes bit 0 of a buffer
-Gray write pointer into core_clk without its synchronizer. It needs a fresh
-synthesis and the crossing search, several minutes in all, so it is planted
-only at a release.
+longer than the reset-level path, test=toggles still passes, so the same patch
+is judged twice, by the unit testbench and by the crossings check. The latter
+holds every request and acknowledge toggle to four synchronizer stages, two
+more than a reset level. gray_bit_unsynced takes bit 0 of a buffer Gray write
+pointer into core_clk without its synchronizer. The two crossing faults need a
+fresh synthesis and the crossing search, several minutes each, so they are
+planted only at a release.

@@ -90,16 +90,20 @@ from   = ["g_lane[*].u_ebuf.u_rd_peer.seen_out", "g_lane[*].u_ebuf.u_wr_peer.lev
           "u_status_cdc.u_hclk_peer.level_out", "u_status_cdc.u_hclk_peer.seen_out"]
 reason = "a domain's reset as a level held until the other domain has seen it, and the echo that ends it"
 
-# Register file to the lanes and the core
+# Register file to the lanes and the core. The request and acknowledge
+# toggles pass two flops more than the reset-level synchronizers, so that a
+# reset level always arrives first, and stages = 4 holds them to that.
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_cfg_cdc.g_lane[*].u_apply.request", "u_cfg_cdc.g_lane[*].u_apply.acknowledge",
           "u_cfg_cdc.u_core_apply.request", "u_cfg_cdc.u_core_apply.acknowledge"]
+stages = 4
 reason = "apply handshakes, request and acknowledge toggles"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_cfg_cdc.u_cmd_sync.toggle"]
+stages = 4
 reason = "command toggles (arm, force, drain, clear) into the core"
 
 [[crossing]]
@@ -120,6 +124,7 @@ reason = "core configuration, crossbar selects and trigger words load on a synch
 scheme = "synchroniser"
 from   = ["u_status_cdc.u_read.request", "u_status_cdc.u_read.acknowledge",
           "u_status_cdc.u_event.request", "u_status_cdc.u_event.acknowledge"]
+stages = 4
 reason = "status read and interrupt event handshakes"
 
 [[crossing]]
@@ -200,8 +205,15 @@ name  = "gearbox_unthrottled"
 patch = "tests/faults/gearbox_unthrottled.patch"
 fails = "bench:run/test=gearbox,seed=1"
 
-# Synthesis and the crossing search take several minutes, so this one runs at
+# Synthesis and the crossing search take several minutes, so these two run at
 # a release only
+[[fault]]
+name    = "request_path_short_crossings"
+patch   = "tests/faults/request_path_short.patch"
+build   = "make fault-netlist THREADS=4"
+fails   = "crossings:synchroniser/u_cfg_cdc.g_lane[*].u_apply.request"
+release = true
+
 [[fault]]
 name    = "gray_bit_unsynced"
 patch   = "tests/faults/gray_bit_unsynced.patch"
