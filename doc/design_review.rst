@@ -231,7 +231,8 @@ the failing case given, and were reviewed in the same way.
      - test=events (a link joined in data phase after lane resets) fails at this step, because the run does not apply the lanes again.
 
 5 Mutant Survivors
-==================
+===========
+
 
 The sign-off mutants check on commit 4b0d6eb caught 26 of its 30 mutants over
 all modules and 17 of its 20 in control logic. The seven survivors are listed
@@ -277,3 +278,57 @@ for mutant 102, 26 of 30 and 20 of 20.
      - After an ``hresetn`` that meets the echo of the previous one, the hclk side does not raise its level a second time. A status read placed in the first cycle after the rise then ends at hclk edge 19 instead of 25 (Specification, section 8.2), and core events that reach the core 11 to 14 hclk cycles after the rise are kept instead of dropped. The first event reaches IRQSTAT at the same edge either way.
      - jrx_status_cdc unit testbench: two ``hresetn`` pulses with every gap from 1 to 12 high cycles, at eight core phases, with the read end, the first IRQSTAT event and a trigger event 15 to 20 hclk cycles after the rise checked. test=resets: a second ``hresetn`` after seven high cycles and a status read in the first cycle, which must end at edge 25.
      - caught by test=resets and by the unit testbench
+=======
+6 Planted Faults
+================
+
+Each fault is a patch in tests/faults/ that undoes one fix. The sign-off
+faults check applies it to a copy of the project and expects the named item,
+which passes without the patch, to fail. The faults are listed below by the
+finding whose fix they undo.
+
+.. list-table:: Planted faults
+   :header-rows: 1
+
+   * - Finding
+     - Fault
+     - Failing item
+   * - R3
+     - octet_step_off
+     - bench run test=f8b10b, and six other runs
+   * - R4
+     - descrambler_cold
+     - bench run test=workload, and seven other runs
+   * - R5
+     - toggle_guard_off
+     - bench run test=toggles
+   * - S1
+     - anchor_pairing_off
+     - bench runs test=limits and test=skew
+   * - S2
+     - release_waits_deglitch
+     - bench run test=limits, and six other runs
+   * - S3
+     - gearbox_unthrottled
+     - bench run test=gearbox, at the gearbox store assertion
+   * - S4
+     - request_path_short
+     - jrx_regs unit testbench (phantom request on a handshake)
+   * - S4
+     - request_path_short_crossings
+     - sign-off crossings (four stages on the apply requests), in the release run only
+   * - S6
+     - lane_link_unrefused
+     - bench runs test=ahb and test=toggles
+   * - none
+     - gray_bit_unsynced
+     - sign-off crossings, in the release run only
+
+No top-level bench run catches request_path_short. With the request path no
+longer than the reset-level path, test=toggles still passes, so the same patch
+is judged twice, by the unit testbench and by the crossings check. The latter
+holds every request and acknowledge toggle to four synchronizer stages, two
+more than a reset level. gray_bit_unsynced takes bit 0 of a buffer Gray write
+pointer into core_clk without its synchronizer. The two crossing faults need a
+fresh synthesis and the crossing search, several minutes each, so they are
+planted only at a release.

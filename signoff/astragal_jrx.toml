@@ -90,16 +90,20 @@ from   = ["g_lane[*].u_ebuf.u_rd_peer.seen_out", "g_lane[*].u_ebuf.u_wr_peer.lev
           "u_status_cdc.u_hclk_peer.level_out", "u_status_cdc.u_hclk_peer.seen_out"]
 reason = "a domain's reset as a level held until the other domain has seen it, and the echo that ends it"
 
-# Register file to the lanes and the core
+# Register file to the lanes and the core. The request and acknowledge
+# toggles pass two flops more than the reset-level synchronizers, so that a
+# reset level always arrives first, and stages = 4 holds them to that.
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_cfg_cdc.g_lane[*].u_apply.request", "u_cfg_cdc.g_lane[*].u_apply.acknowledge",
           "u_cfg_cdc.u_core_apply.request", "u_cfg_cdc.u_core_apply.acknowledge"]
+stages = 4
 reason = "apply handshakes, request and acknowledge toggles"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_cfg_cdc.u_cmd_sync.toggle"]
+stages = 4
 reason = "command toggles (arm, force, drain, clear) into the core"
 
 [[crossing]]
@@ -120,6 +124,7 @@ reason = "core configuration, crossbar selects and trigger words load on a synch
 scheme = "synchroniser"
 from   = ["u_status_cdc.u_read.request", "u_status_cdc.u_read.acknowledge",
           "u_status_cdc.u_event.request", "u_status_cdc.u_event.acknowledge"]
+stages = 4
 reason = "status read and interrupt event handshakes"
 
 [[crossing]]
@@ -176,3 +181,65 @@ built     = "build/handoff/astragal_jrx_FF.lib"
 # -----------------------------------------------------------------------------
 [power]
 workload = "test=workload,seed=1"
+
+# -----------------------------------------------------------------------------
+# Planted faults, each undoing the fix of a review finding
+# -----------------------------------------------------------------------------
+[[fault]]
+name  = "anchor_pairing_off"
+patch = "tests/faults/anchor_pairing_off.patch"
+fails = "bench:run/test=limits,seed=1"
+
+[[fault]]
+name  = "release_waits_deglitch"
+patch = "tests/faults/release_waits_deglitch.patch"
+fails = "bench:run/test=limits,seed=1"
+
+[[fault]]
+name  = "octet_step_off"
+patch = "tests/faults/octet_step_off.patch"
+fails = "bench:run/test=f8b10b,seed=1"
+
+[[fault]]
+name  = "descrambler_cold"
+patch = "tests/faults/descrambler_cold.patch"
+fails = "bench:run/test=workload,seed=1"
+
+[[fault]]
+name  = "toggle_guard_off"
+patch = "tests/faults/toggle_guard_off.patch"
+fails = "bench:run/test=toggles,seed=1"
+
+# The top-level bench never meets the one-cycle race, so the unit testbench
+# of the register file and its crossings judges this one
+[[fault]]
+name    = "request_path_short"
+patch   = "tests/faults/request_path_short.patch"
+command = "make unit-jrx_regs"
+says    = "phantom request on handshake"
+
+[[fault]]
+name  = "lane_link_unrefused"
+patch = "tests/faults/lane_link_unrefused.patch"
+fails = "bench:run/test=ahb,seed=1"
+
+[[fault]]
+name  = "gearbox_unthrottled"
+patch = "tests/faults/gearbox_unthrottled.patch"
+fails = "bench:run/test=gearbox,seed=1"
+
+# Synthesis and the crossing search take several minutes, so these two run at
+# a release only
+[[fault]]
+name    = "request_path_short_crossings"
+patch   = "tests/faults/request_path_short.patch"
+build   = "make fault-netlist THREADS=4"
+fails   = "crossings:synchroniser/u_cfg_cdc.g_lane[*].u_apply.request"
+release = true
+
+[[fault]]
+name    = "gray_bit_unsynced"
+patch   = "tests/faults/gray_bit_unsynced.patch"
+build   = "make fault-netlist THREADS=4"
+fails   = "crossings:unlisted/func"
+release = true
