@@ -36,17 +36,17 @@ plusarg (``+test=NAME``), and unit testbenches by their unit.
      - high
      - The ILAS /R/ lands on any octet of a word, so slots are shifted by whole octets.
      - The front end steps its shifter in code groups to put the anchor at octet 0.
-     - every run (a random PHY word boundary on every lane), jrx_lane_rx unit testbench
+     - every run (a random PHY word boundary on every lane), jrx_lane_rx unit testbench, planted fault octet_step_off
    * - R4
      - high
      - The descramblers start cold at release, so the first sample set is wrong.
      - The read side passes every word before the anchor to the descrambler history.
-     - the first set of every release is compared with the reference model, scrambled in test=workload, test=skew, test=f8b10b and test=limits
+     - the first set of every release is compared with the reference model, scrambled in test=workload, test=skew, test=f8b10b and test=limits, planted fault descrambler_cold
    * - R5
      - high
      - A reset on one side of a toggle fires a phantom apply or arm.
      - The receiver sees the sender's reset and issues nothing during it and its guard.
-     - test=toggles, jrx_regs unit testbench
+     - test=toggles, jrx_regs unit testbench, planted fault toggle_guard_off
    * - R6
      - high
      - A synchronizer on hresetn loses the first AHB access.
@@ -101,32 +101,32 @@ A second reading of the plan against the requirements gave the cases below.
      - high
      - 64b/66b at E = 1, lane 0 ten words early, alignment starting five words after lane 0's anchor. Lane 0 holds the next anchor and every release condition holds, one multiblock off.
      - Release only when occupancies differ by less than 16 x E - 3 words. Lanes holding the older anchor move to their next one.
-     - test=limits (lane 0 early by 10 at E = 1, three deglitch settings), jrx_ebuf unit testbench, protocol model run read_e1
+     - test=limits (lane 0 early by 10 at E = 1, three deglitch settings), jrx_ebuf unit testbench, protocol model run read_e1, planted fault anchor_pairing_off
    * - S2
      - high
      - Code group synchronization of 100 words. The ILAS anchor is held, the buffers pass 56 words before the 256-word deglitch ends, and no second ILAS comes.
      - In 8b/10b release as soon as all four hold the ILAS anchor. A lock loss after release is a lane error.
-     - test=limits (code group synchronization of 100 words)
+     - test=limits (code group synchronization of 100 words), planted fault release_waits_deglitch
    * - S3
      - high
      - F = 6, E = 3, 20 words held at release. Forty back-to-back reads give the gearbox 320 octets for 240 octets of beats.
      - For F = 3 and 6 the read control skips one cycle after three reads, on all lanes.
-     - test=gearbox (F = 3 and 6 at E = 3, lanes 1 to 3 20 words late), the gearbox store assertion in every run
+     - test=gearbox (F = 3 and 6 at E = 3, lanes 1 to 3 20 words late), the gearbox store assertion in every run, planted fault gearbox_unthrottled
    * - S4
      - high
      - The toggle arrives a core cycle before the sender's reset level, so the core applies the defaults after an hclk reset.
      - The request path is two flops longer than the reset-level path in every receiver.
-     - test=toggles, jrx_regs unit testbench, sign-off crossing check
+     - jrx_regs unit testbench, sign-off crossing check (request and acknowledge toggles held to four stages), planted faults request_path_short and request_path_short_crossings. test=toggles exercises the path but passes without the two extra flops.
    * - S5
      - high
      - Lane input hold is judged against a clock delay that the PHY does not have, since the PHY launches rx_data at the rx_clk pin.
-     - The layout flow times rx_data from the rx_clk pin edge with the tree on the capture side only, so hold repair pads the lane inputs. Sign-off keeps the locked mean-arrival budgets.
-     - ``check-rx-hold`` on the routed design at SS and FF, with its bad input ``case-rx-hold``, sign-off slack
+     - The constraints time rx_data from the rx_clk pin edge with the tree on the capture side only, in the layout flow and in sign-off, so hold repair pads the lane inputs.
+     - sign-off slack and clocks checks at SS and FF (the locked limits judge rx_data against the pin edge)
    * - S6
      - medium
      - Lane configuration torn or lost at slow lane clocks because an apply has no acknowledge.
      - Lane configuration by request and acknowledge with a pending bit, and writes refused while pending.
-     - test=toggles (25 MHz lane), test=ahb (apply pending on a stopped lane)
+     - test=toggles (25 MHz lane), test=ahb (apply pending on a stopped lane), planted fault lane_link_unrefused
 
 3 Findings of the Protocol Model
 ================================
