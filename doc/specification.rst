@@ -307,7 +307,9 @@ number of frames, so E must be a multiple of 3. The ILAS is four multiframes of
 F x K octets. Each multiframe starts with /R/ (K28.0) and ends with /A/ (K28.3),
 the second holds /Q/ (K28.4) at octet 1 and the 14 configuration octets at
 octets 2 to 15, and data phase follows at once. The lane front end needs at
-least 24 /K/ in a row before the ILAS.
+least 24 /K/ in a row before the ILAS. With F = 3 and an odd K the ILAS ends in
+the middle of a lane word, so the sample set after it is also marked ILAS
+(section 5.2).
 
 4 Data Path and Pipeline
 ========================
