@@ -8,7 +8,7 @@ import subprocess
 import sys
 
 COLUMNS = ["session", "code", "scrambled", "f", "k", "e", "skew0", "skew1", "skew2", "skew3",
-           "extreme_phase", "offset_ppm", "latency_cycles", "result"]
+           "offset_ppm", "latency_cycles", "result"]
 
 
 def git(*arguments):
@@ -84,9 +84,17 @@ def main():
     if len(latencies) != 1 or not measured:
         failures.append(f"latencies seen: {' '.join(str(value) for value in latencies) or 'none'}")
 
-    # what the sessions covered
-    full_range = [row for row in rows if max(int(row[f"skew{lane}"]) for lane in range(4)) == 40
-                  and min(int(row[f"skew{lane}"]) for lane in range(4)) == 0]
+    # what the sessions covered, by configuration
+    spans = {}
+    for row in rows:
+        skews = [int(row[f"skew{lane}"]) for lane in range(4)]
+        name = "8b/10b" if row["code"] == "8b10b" else f"E = {row['e']}"
+        largest, full = spans.get(name, (-1, 0))
+        if max(skews) > largest:
+            largest, full = max(skews), 0
+        if max(skews) == largest and min(skews) == 0:
+            full += 1
+        spans[name] = (largest, full)
     offsets = [int(row["offset_ppm"]) for row in rows]
     summary = [
         f"sessions {len(rows)}, failed {len(failed)}",
@@ -96,9 +104,8 @@ def main():
                                       sum(row["code"] == "64b66b" for row in rows)),
         "F seen: " + " ".join(sorted({row["f"] for row in rows}, key=int)),
         "E seen: " + " ".join(sorted({row["e"] for row in rows if row["e"] != "-"}, key=int)),
-        f"sessions with skews of both 0 and 40 words: {len(full_range)}",
-        "sessions whose earliest and latest lanes share phase and word boundary: {}".format(
-            sum(row["extreme_phase"] == "shared" for row in rows)),
+        "largest skew (words), sessions from 0 to it: " + ", ".join(
+            f"{name} {largest} {full}" for name, (largest, full) in sorted(spans.items())),
         f"offsets from {min(offsets, default=0)} to {max(offsets, default=0)} ppm",
     ]
 
