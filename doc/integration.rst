@@ -521,8 +521,10 @@ Specification, section 6.6, are repeated below for the link's designers.
    * - 64b/66b, E = 1
      - 11 words
    * - 64b/66b, E = 2
-     - 27 words
-   * - 64b/66b, E of 3 or more
+     - 26 words
+   * - 64b/66b, E = 3
+     - 42 words
+   * - 64b/66b, E of 4 or more
      - 43 words
 
 The block has further limits, which the chip and its software must respect or

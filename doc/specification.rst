@@ -613,11 +613,13 @@ not aligned, and the next one is.
 6.6 Deskew range
 ----------------
 
-The deskew range of each configuration is given below, with the range measured
-at full size in the unit testbench (Astragal-JRX Lane Alignment and Release:
-Model Checks, section 6). The stated range leaves one word of margin. Beyond
-its range a configuration keeps skipping and never releases on anchors of
-different multiframes or extended multiblocks.
+The deskew range of each configuration is given below. The measured range was
+found at full size in the unit testbench (Astragal-JRX Lane Alignment and
+Release: Model Checks, section 6), with the earliest and latest lanes on one
+clock phase and word boundary. The stated range is the largest skew at which no
+session of the latency sweep failed, with every lane on its own random phase and
+word boundary. Beyond its range a configuration keeps skipping and never
+releases on anchors of different multiframes or extended multiblocks.
 
 .. list-table:: Deskew range
    :header-rows: 1
@@ -641,22 +643,56 @@ different multiframes or extended multiblocks.
    * - 64b/66b, E = 2
      - 16 x E - 5
      - 28
-     - 27
+     - 26
    * - 64b/66b, E = 3
      - 16 x E - 5
      - 44
-     - 43
+     - 42
    * - 64b/66b, E of 4 or more
      - window less synchronizer uncertainty
      - 46 or more
      - 43
+
+At E = 2 and E = 3 the phase and word-boundary spread between the extreme lanes
+costs up to one word more than the margin of the measured range. Sessions at 27
+and 43 words then do not release within 20 us, and most never release, with no
+lane error counted. In 8b/10b and at E = 1 no session failed at its range. The
+counts below come from sweeps whose every session places its earliest lane at 0
+words and its latest at the skew given, with the other lanes between them.
+
+.. list-table:: Sweep sessions near the deskew range
+   :header-rows: 1
+
+   * - Configuration
+     - Skew (words)
+     - Sessions
+     - Failed
+   * - 8b/10b
+     - 51, 50, 49
+     - 2330, 2330, 782
+     - 0, 0, 0
+   * - 64b/66b, E = 1
+     - 11, 10, 9
+     - 725, 725, 235
+     - 0, 0, 0
+   * - 64b/66b, E = 2
+     - 27, 26, 25
+     - 714, 714, 259
+     - 19, 0, 0
+   * - 64b/66b, E = 3
+     - 43, 42, 41
+     - 731, 731, 224
+     - 55, 0, 0
+
+The sweep draws E up to 3, so the range at E of 4 or more is not checked with
+random phases. It keeps three words of margin below its measured range.
 
 The pairing bound of 16 x E - 3 loses two more words to the spread of
 synchronizer and phase uncertainty between lanes on one anchor. A link joined in
 data phase in 8b/10b has no unique anchor and is not aligned. Its lanes report
 lock, no anchor is held, and the block waits for the link to re-initialize. The
 requirement of 40 words of skew is met from the ILAS in 8b/10b and at E of 3 or
-more in 64b/66b.
+more in 64b/66b. It is not met at E = 1 or E = 2.
 
 6.7 Lane errors and watchdog
 ----------------------------
