@@ -229,6 +229,11 @@ the failing case given, and were reviewed in the same way.
      - A lane or core reset returns that domain's shadows to the register reset values, which the plan does not state. After a lane reset at F = 1, the lane replaces /F/ as for F = 2 and the sets after the ILAS are wrong.
      - None in the RTL. Software applies the lanes or the core again after such a reset (Integration Notes, section 9).
      - test=events (a link joined in data phase after lane resets) fails at this step, because the run does not apply the lanes again.
+   * - A7
+     - medium
+     - E = 2 at 27 words and E = 3 at 43 words, the ranges stated from A4, with every lane on its own random clock phase and word boundary. 19 of 714 sessions at E = 2 and 55 of 731 at E = 3 did not release within 20 us, with no lane error. The ranges had been measured with the extreme lanes on one phase and boundary.
+     - None in the RTL. The stated range is one word lower at E = 2 and E = 3, 26 and 42 words (Specification, section 6.6).
+     - test=skew with +sessions=1000 (make sweep, every lane random, skews up to the stated range of each configuration), test=skew with +skew_inside=0, 1 and 2 for the counts at and below the range
 
 5 Mutant Survivors
 ==================
