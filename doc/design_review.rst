@@ -233,7 +233,7 @@ the failing case given, and were reviewed in the same way.
      - medium
      - E = 2 at 27 words and E = 3 at 43 words, the ranges stated from A4, with every lane on its own random clock phase and word boundary. 19 of 714 sessions at E = 2 and 55 of 731 at E = 3 did not release within 20 us, with no lane error. The ranges had been measured with the extreme lanes on one phase and boundary.
      - None in the RTL. The stated range is one word lower at E = 2 and E = 3, 26 and 42 words (Specification, section 6.6).
-     - test=skew with +sessions=1000 (make sweep, every lane random, skews up to the stated range of each configuration), test=skew with +skew_inside=0, 1 and 2 for the counts at and below the range
+     - test=skew with +sessions=1000 (make sweep, every lane random, skews up to the stated range of each configuration), test=skew with +skew_inside=0, 1 and 2 for the counts at and below the range (make sweep with EXTRA_PLUSARGS, 1,500 sessions at SEED=1 and, for 0 and 1, 3,000 more at SEED=2)
 
 5 Mutant Survivors
 ==================
