@@ -108,7 +108,7 @@ model:
 # The table is copied into runs/ only when every session passes.
 SESSIONS       ?= 120
 SWEEP          := $(BUILD)/sweep
-SWEEP_ARGS     := +test=skew +seed=$(SEED) +sessions=$(SESSIONS)
+SWEEP_ARGS     := +test=skew +seed=$(SEED) +sessions=$(SESSIONS) +odd_fk
 SWEEP_TABLE    := runs/latency_sweep.csv
 
 sweep:
