@@ -227,13 +227,18 @@ the failing case given, and were reviewed in the same way.
    * - A6
      - medium
      - A lane or core reset returns that domain's shadows to the register reset values, which the plan does not state. After a lane reset at F = 1, the lane replaces /F/ as for F = 2 and the sets after the ILAS are wrong.
-     - None in the RTL. Software applies the lanes or the core again after such a reset (Integration Notes, section 9).
-     - test=events (a link joined in data phase after lane resets) fails at this step, because the run does not apply the lanes again.
+     - When a lane reset ends, the register file sends that lane the LINK of the last lane apply again (Interface, section 7). After a core reset software applies the core again (Integration Notes, section 9).
+     - test=resets (each lane reset alone in traffic at F = 4, K = 16, scrambled, with no lane apply written afterwards), jrx_regs unit testbench
    * - A7
      - medium
      - E = 2 at 27 words and E = 3 at 43 words, the ranges stated from A4, with every lane on its own random clock phase and word boundary. 19 of 714 sessions at E = 2 and 55 of 731 at E = 3 did not release within 20 us, with no lane error. The ranges had been measured with the extreme lanes on one phase and boundary.
      - None in the RTL. The stated range is one word lower at E = 2 and E = 3, 26 and 42 words (Specification, section 6.6).
      - test=skew with +sessions=1000 (make sweep, every lane random, skews up to the stated range of each configuration), test=skew with +skew_inside=0, 1 and 2 for the counts at and below the range (make sweep with EXTRA_PLUSARGS, 1,500 sessions at SEED=1 and, for 0 and 1, 3,000 more at SEED=2)
+   * - A8
+     - low
+     - 8b/10b at F = 3 with an odd K (F = 3, K = 11). The ILAS of 12 x K octets ends in the middle of a lane word, so sample set 2K holds only data but is built from a word that holds ILAS octets. The RTL marks it ILAS (``smp_tuser[5]``), as the datapath section of the specification states, while the interface table and the reference model marked only sets holding ILAS octets. No run drew an odd F x K.
+     - None in the RTL. The interface table and the reference model follow the specification's rule, and its link settings section says that set 2K is marked too.
+     - make sweep (odd F x K drawn in 8b/10b, 51 sessions at F = 3 with an odd K in the committed table), test=skew with +sweep_f=3 +sweep_k=11
 
 5 Mutant Survivors
 ===========
