@@ -108,15 +108,15 @@ and fill.
      - 0
      - 70,830, 9,977 um2, 51.1%
      - SIGNOFF PASS with the new limits, own checks pass; the layout repeats exactly
-   * - R10 register policy trial
+   * - R10 synthesis trials
      - synthesis of commit 4b0d6eb
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
-     - 62,672 to 62,812 synthesized
-     - inverters behind the QN-only flops stay; released settings kept
+     - 62,672 to 64,075 synthesized
+     - neither register rule nor the xp cells lower the count; released settings kept
 
 2 RTL Freeze
 ============
