@@ -1099,4 +1099,10 @@ The targets are listed below with the check that measures each.
    * - About 50,000 placed cells
      - sign-off placed_cells (section 12)
    * - Constant latency over lane skews up to 40 words and lane offsets up to 200 ppm
-     - testbench runs with random skews and one common offset
+     - test=skew, and its sweep of random sessions outside CI (``make sweep``, table in runs/latency_sweep.csv), each with one common offset
+   * - One sample set per lane word at 500 MHz less 200 ppm
+     - testbench figure sample_sets_per_us of test=workload, at least 499, sign-off goal
+   * - Lane inputs 0.8 ns after rx_clkN at the pin
+     - sign-off slack, with rx_data timed from the rx_clk pin edge
+   * - Die area of the frozen outline, at most 27,843 um2
+     - sign-off goal die_area_um2
