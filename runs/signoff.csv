@@ -1,8 +1,8 @@
 name,figure,value
-astragal_jrx,bench_cycles,21232
+astragal_jrx,bench_cycles,21104
 astragal_jrx,bench_drain_cycles,1024
 astragal_jrx,bench_release_latency,7
-astragal_jrx,bench_sample_sets_per_us,500
+astragal_jrx,bench_sample_sets_per_us,499.875
 astragal_jrx,cell_area_um2,9976.73
 astragal_jrx,core_area_um2,27084
 astragal_jrx,die_area_um2,27842.7
@@ -11,7 +11,7 @@ astragal_jrx,exceptions,28
 astragal_jrx,hold_slack_ns,0.011388
 astragal_jrx,max_delays_ns,0.8
 astragal_jrx,period_ns,1
-astragal_jrx,power_mw,61.9835
+astragal_jrx,power_mw,61.9691
 astragal_jrx,release_latency_spread,0
 astragal_jrx,setup_slack_ns,0.049929
 astragal_jrx,synth_cells,62804
