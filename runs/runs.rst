@@ -117,6 +117,15 @@ and fill.
      - n/a
      - 62,672 to 64,075 synthesized
      - neither register rule nor the xp cells lower the count; released settings kept
+   * - R11 release run
+     - make signoff of commit d58e10e, clean clone
+     - +49.9
+     - 0
+     - +11.4 (FF)
+     - 15 gcell edges over the reserve, none over tracks
+     - 0
+     - 70,830, 9,977 um2, 51.1%
+     - SIGNOFF PASS with 30 checks, views, faults and goals; own checks and worst paths pass
 
 2 RTL Freeze
 ============
