@@ -17,11 +17,13 @@ copies. Its function, ports and registers are specified in the Astragal-JRX
 Lane Engine: Specification and Interface documents. These notes give what the
 chip needs around it.
 
-The released layout was built by ``make signoff`` from a clean checkout of
-commit 4b0d6eb (run record R9). The whole sign-off of that run ended in SIGNOFF
-PASS, and the project checks passed on the same layout. The placed-cell target
-is still open (section 10). Each figure below names the run that it comes
-from, and a figure that rests on the macros' typical-only views is an estimate
+The released layout (release 1.0) was built by ``make signoff`` from a clean
+checkout of commit d58e10e (run record R11). The whole sign-off of that run
+ended in SIGNOFF PASS, the release bars were run on the same layout (R12), and
+the project checks passed. The layout is byte for byte that of the earlier
+clean run R9 (commit 4b0d6eb). The placed-cell target is still open
+(section 10). Each figure below names the run that it comes from, and a
+figure that rests on the macros' typical-only views is an estimate
 (section 7).
 
 2 Views Handed Off
@@ -31,12 +33,9 @@ The views that chip integration reads are listed below. Those that the
 requirements allow in the repository are committed in views/. The netlist, the
 parasitics and the GDS are built by ``make handoff`` into build/handoff/ and are
 not committed, because the requirements keep netlists, SPEF and GDS out of the
-repository. All views come from the routed layout of commit 4b0d6eb (R9).
-The whole sign-off rebuilds the committed views and compares them with their
-copies. R9 ran before that comparison was configured, but below their first
-line the committed abstract, func constraints and timing views equal those that
-R9 built. The shift constraints were first written after R9, from the same
-layout.
+repository. All views come from the routed layout of R11. The whole sign-off
+rebuilds the committed views and compares them with their copies, and in R11
+all five were equal.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -122,7 +121,7 @@ from nominal. core_clk must be faster than every lane clock and at least three
 times as fast as hclk. A lane clock slower than about 8 MHz needs a larger
 watchdog setting (Specification, section 6.7).
 
-The clock trees of the released layout are given below (R9). Skew and
+The clock trees of the released layout are given below (R11). Skew and
 insertion come from the project's clock check on the routed layout without
 derates, with insertion measured from the pin to the latest sink. The mean
 arrival is that of the registers on the clock's ports, as the sign-off clock
@@ -130,7 +129,7 @@ check reports it, and it is the reference of the port budgets in section 4.
 core_clk and each rx_clk must stay within 80 ps of skew and 350 ps of
 insertion. hclk has no such limit and is reported only.
 
-.. list-table:: Clock trees, R9 (ps)
+.. list-table:: Clock trees, R11 (ps)
    :header-rows: 1
 
    * - Clock
@@ -184,7 +183,7 @@ insertion. hclk has no such limit and is reported only.
      - 83.8
 
 The port registers of each clock lie within 6.6 ps of its mean arrival at SS in
-R9. That largest spread is on core_clk, whose limit is 50 ps. The core_clk
+R11. That largest spread is on core_clk, whose limit is 50 ps. The core_clk
 figures include the macro clock pins and are therefore estimates.
 
 4 Port Budgets
@@ -252,7 +251,7 @@ the block's pin, one tree insertion before the lane's port registers see it.
 The constraints therefore take the launch from the ideal port clock and put the
 tree on the capture side only, in synthesis, layout and sign-off alike. Hold
 repair pads the lane inputs for this with 1,517 hold cells (Specification,
-section 12). In R9 the worst hold of the whole block is +11.4 ps at FF on
+section 12). In R11 the worst hold of the whole block is +11.4 ps at FF on
 ``scan_in[5]``, and no lane input has less slack.
 
 The committed timing views give the block's requirements at its pins,
@@ -347,9 +346,9 @@ The grid inside the block is given below.
 Static IR drop within the block must stay under 3% of 0.63 V (18.9 mV) per rail
 at SS, with 2.5 mW for each fakeram_256x64 and 1.2 mW for each
 fakeregfile_64x64 added to the workload's power. The drop was computed with
-ideal supplies on the M7 pins and is given below (R9).
+ideal supplies on the M7 pins and is given below (R11).
 
-.. list-table:: Static IR drop at SS, R9
+.. list-table:: Static IR drop at SS, R11
    :header-rows: 1
 
    * - Rail
@@ -357,7 +356,7 @@ ideal supplies on the M7 pins and is given below (R9).
      - Share of 0.63 V
      - Worst instance
    * - VDD
-     - 6.25 mV
+     - 6.26 mV
      - 0.99%
      - clock buffer of core_clk at (219.40, 114.21) um
    * - VSS
@@ -368,10 +367,10 @@ ideal supplies on the M7 pins and is given below (R9).
 The block's sign-off takes the whole 3%. A chip whose own grid adds drop at the
 M7 pins must share the 3% between the levels, because their drops add. The
 power behind these figures is given below. It comes from the workload run
-(``test=workload``, seed 1, 21.2 us) in func at SS, with activity from a
+(``test=workload``, seed 1, 21.1 us) in func at SS, with activity from a
 simulation without cell delays, so glitch power is left out.
 
-.. list-table:: Power at SS, R9
+.. list-table:: Power at SS, R11
    :header-rows: 1
 
    * - Group
@@ -379,16 +378,16 @@ simulation without cell delays, so glitch power is left out.
    * - Clock network
      - 3.26 mW
    * - Registers
-     - 8.39 mW
+     - 8.38 mW
    * - Logic
      - 7.40 mW
    * - Macros (estimate)
      - 42.94 mW
    * - Total
-     - 61.98 mW
+     - 61.97 mW
 
 The internal, switching and leakage power that the Liberty views give add up
-to 47.18 mW, of which 1.20 mW is leakage. Sign-off adds the specification's
+to 47.17 mW, of which 1.20 mW is leakage. Sign-off adds the specification's
 fixed macro power of 2.5 mW for each 256x64 macro and 1.2 mW for each
 two-clock macro (14.80 mW), so the macro figure is an estimate.
 
@@ -414,9 +413,9 @@ replace them:
 The block has 16 scan chains. Each lies within one clock domain, so no lockup
 latches are needed. Their lengths and the polarity from ``scan_in`` to
 ``scan_out`` are given below, from the project's scan check on the routed
-netlist (R9).
+netlist (R11).
 
-.. list-table:: Scan chains, R9
+.. list-table:: Scan chains, R11
    :header-rows: 1
 
    * - Chain
@@ -497,7 +496,7 @@ software must do after each reset alone is given below.
 10 Known Limits
 ===============
 
-The placed-cell target of about 50,000 cells is missed. R9 synthesized 62,804
+The placed-cell target of about 50,000 cells is missed. R11 synthesized 62,804
 cells and placed 70,830 standard cells, with one trigger stage, the setting
 nearest the target. In the synthesis trial R10, 11,495 of the synthesized cells
 were inverters behind the QN-only scan flops. Letting registers hold their
