@@ -241,8 +241,7 @@ the failing case given, and were reviewed in the same way.
      - make sweep (odd F x K drawn in 8b/10b, 51 sessions at F = 3 with an odd K in the committed table), test=skew with +sweep_f=3 +sweep_k=11
 
 5 Mutant Survivors
-===========
-
+==================
 
 The sign-off mutants check on commit 4b0d6eb caught 26 of its 30 mutants over
 all modules and 17 of its 20 in control logic. The seven survivors are listed
@@ -288,7 +287,7 @@ for mutant 102, 26 of 30 and 20 of 20.
      - After an ``hresetn`` that meets the echo of the previous one, the hclk side does not raise its level a second time. A status read placed in the first cycle after the rise then ends at hclk edge 19 instead of 25 (Specification, section 8.2), and core events that reach the core 11 to 14 hclk cycles after the rise are kept instead of dropped. The first event reaches IRQSTAT at the same edge either way.
      - jrx_status_cdc unit testbench: two ``hresetn`` pulses with every gap from 1 to 12 high cycles, at eight core phases, with the read end, the first IRQSTAT event and a trigger event 15 to 20 hclk cycles after the rise checked. test=resets: a second ``hresetn`` after seven high cycles and a status read in the first cycle, which must end at edge 25.
      - caught by test=resets and by the unit testbench
-=======
+
 6 Planted Faults
 ================
 

@@ -2,9 +2,9 @@
 .. r10_register_policy.rst : synthesis trial for the placed-cell target
 .. ============================================================================
 
-=========================================
+===============================================
 R10 Synthesis Trials for the Placed-Cell Target
-=========================================
+===============================================
 
 The placed-cell count (70,830) stays over the planned size of about 50,000
 after the trigger stage count was set to the nearest value (R1). About 11,500
