@@ -126,6 +126,15 @@ and fill.
      - 0
      - 70,830, 9,977 um2, 51.1%
      - SIGNOFF PASS with 30 checks, views, faults and goals; own checks and worst paths pass
+   * - R12 release bars
+     - signoff --release on the layout of R11
+     - +49.9
+     - 0
+     - +11.4 (FF)
+     - n/a
+     - 0
+     - 70,830, 9,977 um2, 51.1%
+     - SIGNOFF PASS with 31 checks, 10 of 10 planted faults, figures equal to R11's
 
 2 RTL Freeze
 ============
