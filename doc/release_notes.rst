@@ -110,6 +110,10 @@ figures are given below.
 4 What Stays Open
 =================
 
+One target of the requirements is missed, so the block is not signed off in
+full, and the release goes on from this layout as the best one. The open
+points are listed below.
+
 * Placed cells: 70,830 against about 50,000 (signoff/pending). Two trigger
   stage counts and three more synthesis settings were tried (runs R1, R5, R6
   and R10). The function at one trigger stage synthesizes to 62,804 cells, of
