@@ -34,14 +34,19 @@ $(FINAL_VIEWS): $(FLOW)/$(FINISH_STAGE).odb
 # GDS (KLayout)
 # -----------------------------------------------------------------------------
 # The macros have no layout and stay empty cells, as black boxes
+# $(call merge_gds,DEF,GDS,LOG)
+define merge_gds
+echo "gds: log $(3)"; \
+rm -f $(2); \
+$(PYTHON_EXE) scripts/gds_merge.py --def $(1) --tech $(KIT)/KLayout/asap7.lyt \
+  $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --cells ,$(KIT_GDS)) \
+  --black-box 'fake.*' --top astragal_jrx --output $(2) > $(3) 2>&1 \
+  || { tail -n 20 $(3); exit 1; }; \
+tail -n 1 $(3)
+endef
+
 $(FINAL_GDS): $(FLOW)/final.def scripts/gds_merge.py
-	@echo "gds: log $(FLOW)/gds_merge.log"
-	@rm -f $@
-	@$(PYTHON_EXE) scripts/gds_merge.py --def $< --tech $(KIT)/KLayout/asap7.lyt \
-	  $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --cells ,$(KIT_GDS)) \
-	  --black-box 'fake.*' --top astragal_jrx --output $@ > $(FLOW)/gds_merge.log 2>&1 \
-	  || { tail -n 20 $(FLOW)/gds_merge.log; exit 1; }
-	@tail -n 1 $(FLOW)/gds_merge.log
+	@$(call merge_gds,$<,$@,$(FLOW)/gds_merge.log)
 
 # -----------------------------------------------------------------------------
 # Layout picture (OpenROAD)
