@@ -183,8 +183,12 @@ synth: $(NETLIST)
 # -----------------------------------------------------------------------------
 # Layout stages: flow/N_NAME.tcl, each from the stage before it
 # -----------------------------------------------------------------------------
-LAYOUT_STAGES  := $(shell ls flow/[0-9]*_*.tcl 2>/dev/null | xargs -r -n1 basename | sed 's/\.tcl$$//' | sort -V)
-FLOW_SHARED    := $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(LAYOUT_STAGES))),$(wildcard flow/*))
+# The ECO stages of release 1.1 (flow/NN_eco_NAME.tcl) start from the routed
+# database of release 1.0 and are neither its stages nor its inputs
+STAGE_SCRIPTS  := $(shell ls flow/[0-9]*_*.tcl 2>/dev/null | xargs -r -n1 basename | sed 's/\.tcl$$//' | sort -V)
+ECO_STAGES     := $(filter %_eco_%,$(STAGE_SCRIPTS))
+LAYOUT_STAGES  := $(filter-out $(ECO_STAGES),$(STAGE_SCRIPTS))
+FLOW_SHARED    := $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(STAGE_SCRIPTS))) flow/eco_%,$(wildcard flow/*))
 CONSTRAINTS    := $(wildcard constraints/*.sdc)
 
 # the first stage reads the netlist, every later one the stage before it
@@ -260,9 +264,10 @@ check-floorplan: $(FLOW)/$(PLACED_STAGE).odb
 # The release run. From a clean checkout it builds synthesis, every layout
 # stage, the GDS and the hand-off views, runs the whole sign-off with its
 # figures recorded in runs/signoff.csv, then the project's own checks on the
-# same layout and the excerpt of sign-off's worst paths. The last three run
-# even after another fails, so that one pass shows every miss; the log of each
-# lands in build/release.
+# same layout and the excerpt of sign-off's worst paths, and then the same for
+# the ECO of release 1.1 on that layout (eco-signoff). The steps after the
+# build run even after another fails, so that one pass shows every miss; the
+# log of each lands in build/release.
 RELEASE        := $(BUILD)/release
 
 signoff:
@@ -272,11 +277,119 @@ signoff:
 	 signoff run $(CONFIG) --record 2>&1 | tee $(RELEASE)/signoff.log || status=1; \
 	 $(MAKE) --no-print-directory checks 2>&1 | tee $(RELEASE)/checks.log || status=1; \
 	 $(MAKE) --no-print-directory worst-paths 2>&1 | tee $(RELEASE)/worst_paths.log || status=1; \
+	 $(MAKE) --no-print-directory eco-signoff || status=1; \
 	 exit $$status
+
+# -----------------------------------------------------------------------------
+# Release 1.1: the ILAS mark ECO on the routed database of release 1.0
+# -----------------------------------------------------------------------------
+# Release 1.0's sources stay as they are. The patches in eco/ are applied to a
+# copy of rtl/, tb/, model/ and design.json under build/eco/src, whose design
+# file names the copies. The ECO stages read the routed 1.0 database and the
+# synthesis of the patched RTL.
+ECO            := $(BUILD)/eco
+ECO_SRC        := $(ECO)/src
+ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN     := $(ECO)/design.json
+ECO_CONFIG     := signoff/astragal_jrx_eco.toml
+ECO_RTL        := $(addprefix $(ECO_SRC)/,$(call design_field,files))
+ECO_SYNTH      := $(ECO)/synth
+ECO_NETLIST    := $(ECO_SYNTH)/astragal_jrx.v
+ECO_FLOW       := $(ECO)/flow
+ECO_CHECK      := $(ECO)/check
+ECO_SIGNOFF    := $(BUILD)/signoff/astragal_jrx_eco
+ECO_SHARED     := $(wildcard flow/eco_*)
+ECO_COPIED     := design.json $(shell git ls-files rtl tb model 2>/dev/null || find rtl tb model -type f)
+
+.PHONY: eco-src eco-synth eco-layout eco-checks eco-worst-paths eco-signoff eco-case
+
+# The synthesis and the checks of the copy run in a make of their own
+# (ECO_COPY=1), which takes the 1.0 rules with the copy's folders and files
+ifeq ($(ECO_COPY),)
+
+$(STAMPS)/eco-src.sum: FORCE
+	@scripts/stamp.sh $@ $(ECO_PATCHES) $(ECO_COPIED) scripts/eco_design.py
+
+$(ECO_DESIGN): $(STAMPS)/eco-src.sum
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no patches in eco/"; exit 1; }
+	@rm -rf $(ECO_SRC) $@
+	@mkdir -p $(ECO_SRC)
+	@tar -cf - $(ECO_COPIED) | tar -xf - -C $(ECO_SRC)
+	@for patch in $(ECO_PATCHES); do \
+	   patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	 done
+	@python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $@
+	@echo "eco: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC), design file $@"
+
+eco-src: $(ECO_DESIGN)
+
+# The patched RTL is synthesized as release 1.0 was, into a folder of its own
+$(ECO_NETLIST): $(ECO_DESIGN) FORCE
+	@$(MAKE) --no-print-directory synth ECO_COPY=1 SYNTH=$(ECO_SYNTH) STAMPS=$(ECO)/stamps RTL_FILES="$(ECO_RTL)"
+
+eco-synth: $(ECO_NETLIST)
+
+# the first ECO stage reads the routed 1.0 database, every later one the
+# stage before it
+ECO_INPUTS     := $(FLOW)/final.odb $(patsubst %,$(ECO_FLOW)/%.odb,$(ECO_STAGES))
+$(foreach index,$(shell seq 1 $(words $(ECO_STAGES))), \
+  $(eval ECO_INPUT_$(word $(index),$(ECO_STAGES)) := $(word $(index),$(ECO_INPUTS))))
+
+$(STAMPS)/eco-%.sum: FORCE
+	@scripts/stamp.sh $@ flow/$*.tcl $(FLOW_SHARED) $(ECO_SHARED) $(CONSTRAINTS) $(ECO_INPUT_$*) $(ECO_NETLIST) \
+	  TRIGGER_STAGES=$(TRIGGER_STAGES)
+
+$(foreach stage,$(ECO_STAGES),$(eval $(STAMPS)/eco-$(stage).sum: $(ECO_INPUT_$(stage)) $(ECO_NETLIST)))
+
+$(ECO_FLOW)/%.odb: $(STAMPS)/eco-%.sum
+	@mkdir -p $(ECO_FLOW)
+	@echo "eco $*: log $(ECO_FLOW)/$*.log"
+	@rm -f $@ $(ECO_FLOW)/$*.def
+	@$(call eco_stage,flow/$*.tcl,$(ECO_FLOW)/$*.log) || { tail -n 30 $(ECO_FLOW)/$*.log; exit 1; }
+	@test -s $@ && test -s $(ECO_FLOW)/$*.def || { echo "eco $*: no $@ or DEF written"; exit 1; }
+
+ECO_LAST       := $(lastword $(ECO_STAGES))
+ECO_FINAL      := $(addprefix $(ECO_FLOW)/final.,odb def v spef)
+
+ifneq ($(ECO_STAGES),)
+$(ECO_FINAL): $(ECO_FLOW)/$(ECO_LAST).odb
+	@test -s $@ || { echo "eco: $(ECO_LAST) wrote no $@"; exit 1; }
+else
+$(ECO_FINAL):
+	@echo "eco: no stage scripts flow/NN_eco_NAME.tcl"; exit 1
+endif
+
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def scripts/gds_merge.py
+	@$(call merge_gds,$<,$@,$(ECO_FLOW)/gds_merge.log)
+
+eco-layout: $(ECO_FINAL) $(ECO_FLOW)/final.gds
+
+# The project's own checks and the worst-path excerpt on the ECO layout, with
+# records of their own in runs/
+ECO_CHECK_ARGS  = ECO_COPY=1 FLOW=$(ECO_FLOW) CHECK=$(ECO_CHECK) RTL_FILES="$(ECO_RTL)" SIGNOFF_OUT=$(ECO_SIGNOFF) \
+                  GRAY_RECORD=runs/eco_gray_table.rst WORST_RECORD=runs/eco_worst_paths.rst
+
+eco-checks: $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory checks $(ECO_CHECK_ARGS)
+
+eco-worst-paths:
+	@$(MAKE) --no-print-directory worst-paths $(ECO_CHECK_ARGS)
+
+# Release 1.1 after release 1.0, logged in build/release
+eco-signoff:
+	@mkdir -p $(RELEASE)
+	@$(MAKE) --no-print-directory eco-synth eco-layout 2>&1 | tee $(RELEASE)/eco_build.log
+	@status=0; \
+	 signoff run $(ECO_CONFIG) --record 2>&1 | tee $(RELEASE)/eco_signoff.log || status=1; \
+	 $(MAKE) --no-print-directory eco-checks 2>&1 | tee $(RELEASE)/eco_checks.log || status=1; \
+	 $(MAKE) --no-print-directory eco-worst-paths 2>&1 | tee $(RELEASE)/eco_worst_paths.log || status=1; \
+	 exit $$status
+
+endif
 
 # Each step runs even after another fails, so that one landing shows every
 # fault. Steps that need the placed design are not run without it.
-CI_STEPS       := functional unit synth place check-placed equiv early check-floorplan
+CI_STEPS       := functional unit synth place check-placed equiv early check-floorplan eco-functional
 CI_PLACED      := check-placed equiv early check-floorplan
 
 ci:
@@ -297,6 +410,9 @@ ci:
 
 ci-functional:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
+
+ci-eco-functional: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench
 
 ci-unit: unit
 ci-synth: synth
