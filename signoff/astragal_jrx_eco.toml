@@ -1,0 +1,162 @@
+# =============================================================================
+# astragal_jrx_eco.toml : sign-off configuration of the release 1.1 ECO
+# =============================================================================
+
+include = "signoff/astragal_jrx.limits.toml"
+design  = "build/eco/design.json"
+
+# The patched RTL's synthesis, so that equivalence proves the ECO layout
+# against the new function
+[files]
+synth = "build/eco/synth/astragal_jrx.v"
+def   = "build/eco/flow/final.def"
+gds   = "build/eco/flow/final.gds"
+
+# -----------------------------------------------------------------------------
+# Macros: the project's own models, because the kit's have wrong ports or OR
+# their writes
+# -----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/astragal_jrx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/astragal_jrx_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Scan, added in the layout
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops become scan flops after the floorplan and chains are stitched after global placement"
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "rx_rst*_n"]
+to     = ["u_core_rst_sync.stage1", "g_lane[*].u_rx_rst_sync.stage1"]
+reason = "asynchronous reset pins, each sampled by the two-flop reset synchronizer of its domain"
+
+# Elastic buffers, between rx_clkN and core_clk
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["g_lane[*].u_ebuf.wr_gray", "g_lane[*].u_ebuf.rd_gray"]
+to       = ["g_lane[*].u_ebuf.u_wr_gray_sync.stage1", "g_lane[*].u_ebuf.u_rd_gray_sync.stage1"]
+gated_by = ["g_lane[*].u_ebuf.u_wr_peer.u_peer_sync.stage2", "g_lane[*].u_ebuf.u_rd_peer.u_peer_sync.stage2",
+            "g_lane[*].u_ebuf.u_restart_sync.stage2"]
+reason   = "Gray pointers, one bit changing a word; each side clears its synchronizer while the other side is in reset or restarting"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["g_lane[*].u_ebuf.wr_lock_q"]
+to       = ["g_lane[*].u_ebuf.u_lock_sync.stage1"]
+reason   = "lane lock level into the core"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_lane[*].u_ebuf.flag_array"]
+to     = ["g_lane[*].u_ebuf.head_flags"]
+reason = "flag entries are read only below the synchronized Gray write pointer, so the entry is still"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_release.restart_req", "g_lane[*].u_ebuf.u_restart_sync.stage2"]
+reason = "restart request held until the lane acknowledges, and its acknowledge"
+
+# Reset levels between domains
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_lane[*].u_ebuf.u_rd_peer.seen_out", "g_lane[*].u_ebuf.u_wr_peer.level_out",
+          "u_cfg_cdc.g_lane[*].u_hclk_peer.level_out", "u_cfg_cdc.g_lane[*].u_hclk_peer.seen_out",
+          "u_cfg_cdc.g_lane[*].u_rx_peer.level_out", "u_cfg_cdc.g_lane[*].u_rx_peer.seen_out",
+          "u_cfg_cdc.u_core_peer.level_out", "u_cfg_cdc.u_core_peer.seen_out",
+          "u_cfg_cdc.u_hclk_core_peer.level_out", "u_cfg_cdc.u_hclk_core_peer.seen_out",
+          "u_status_cdc.u_core_peer.level_out", "u_status_cdc.u_core_peer.seen_out",
+          "u_status_cdc.u_hclk_peer.level_out", "u_status_cdc.u_hclk_peer.seen_out"]
+reason = "a domain's reset as a level held until the other domain has seen it, and the echo that ends it"
+
+# Register file to the lanes and the core. The request and acknowledge
+# toggles pass two flops more than the reset-level synchronizers, so that a
+# reset level always arrives first, and stages = 4 holds them to that.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_cdc.g_lane[*].u_apply.request", "u_cfg_cdc.g_lane[*].u_apply.acknowledge",
+          "u_cfg_cdc.u_core_apply.request", "u_cfg_cdc.u_core_apply.acknowledge"]
+stages = 4
+reason = "apply handshakes, request and acknowledge toggles"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_cdc.u_cmd_sync.toggle"]
+stages = 4
+reason = "command toggles (arm, force, drain, clear) into the core"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_cdc.g_lane[*].held"]
+to     = ["u_cfg_cdc.g_lane[*].shadow"]
+reason = "lane configuration loads on a synchronized apply, while the register file refuses writes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.link_*", "u_ahb_regs.align_*", "u_ahb_regs.trigctl_*",
+          "u_ahb_regs.g_xbar[*].g_part[*].select", "u_ahb_regs.g_stage[*].g_kind[*].g_word[*].value"]
+to     = ["u_cfg_cdc.core_cfg", "u_cfg_cdc.xbar_sel", "u_cfg_cdc.g_trig[*].mask", "u_cfg_cdc.g_trig[*].value"]
+reason = "core configuration, crossbar selects and trigger words load on a synchronized apply, while the register file refuses writes"
+
+# Status reads and interrupt events, core to register file
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_status_cdc.u_read.request", "u_status_cdc.u_read.acknowledge",
+          "u_status_cdc.u_event.request", "u_status_cdc.u_event.acknowledge"]
+stages = 4
+reason = "status read and interrupt event handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.status_addr"]
+to     = ["u_status_cdc.status_addr"]
+reason = "status address held from the request until the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_status_cdc.read_data"]
+to     = ["u_status_cdc.status_data_h"]
+reason = "status data held from the acknowledge until the register file takes it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_status_cdc.event_sent"]
+to     = ["u_status_cdc.irq_event_h"]
+reason = "interrupt events held until their handshake completes"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["hburst", "hprot", "htrans[0]"]
+reason = "AHB-Lite burst and protection signals carry nothing a register slave needs, and htrans[0] only tells SEQ from NONSEQ, which this slave treats alike"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+[power]
+workload = "test=workload,seed=1"
