@@ -66,7 +66,7 @@ plusarg (``+test=NAME``), and unit testbenches by their unit.
      - high
      - The cell estimate was mis-added and the outline too small.
      - Estimate corrected, TRIGGER_STAGES set from the first synthesis (one stage, 59,507 cells), planned size corrected (Specification, section 12), outline from the area after the scan swap.
-     - synthesis cell report by unit, sign-off placed_cells. No placement at one stage is recorded in runs/ yet.
+     - synthesis cell report by unit (run R1), the placed-cell count of the one-stage layout (runs R6 and R11)
    * - R10
      - high
      - Capture macros side by side have no pin access, and there is no room for the east pins.

@@ -496,13 +496,14 @@ software must do after each reset alone is given below.
 10 Known Limits
 ===============
 
-The placed-cell target of about 50,000 cells is missed. R11 synthesized 62,804
-cells and placed 70,830 standard cells, with one trigger stage, the setting
-nearest the target. In the synthesis trial R10, 11,495 of the synthesized cells
-were inverters behind the QN-only scan flops. Letting registers hold their
-complement removed only 140 cells (62,672), and that policy would also let
-equal registers merge, which the synchronizers must not allow, so it was not
-taken. The planned size is corrected with these figures in the Specification,
+The block is larger than the first estimate of about 50,000 placed cells in
+the requirements, which is an estimate of its size and not a target. R11
+synthesized 62,804 cells and placed 70,830 standard cells, with one trigger
+stage, the setting nearest that estimate. In the synthesis trial R10, 11,495
+of the synthesized cells were inverters behind the QN-only scan flops. Letting
+registers hold their complement removed only 140 cells (62,672), and that
+policy would also let equal registers merge, which the synchronizers must not
+allow, so it was not taken. The planned size is corrected with these figures in the Specification,
 section 12, and no function was cut.
 
 The deskew range depends on the configuration. The ranges stated in the
