@@ -385,6 +385,68 @@ eco-signoff:
 	 $(MAKE) --no-print-directory eco-worst-paths 2>&1 | tee $(RELEASE)/eco_worst_paths.log || status=1; \
 	 exit $$status
 
+# Unit testbenches, bench runs and the ILAS end case on the patched copy, with
+# file lists that name the copy's files and logs in build/eco/test
+ECO_TEST       := $(ECO)/test
+ECO_FIELD       = cd $(ECO_SRC) && python3 $(CURDIR)/scripts/design_field.py
+ECO_CASE_ARGS  := +test=ilas_end +seed=1
+ECO_CASE_LINE  := smp_tuser[5:4] 10 on set 14, expected 00
+
+eco-unit: $(ECO_DESIGN)
+	@mkdir -p $(ECO_TEST)/unit $(BUILD)/sim
+	@failed=0; \
+	 for list in $(ECO_SRC)/tb/unit/*.f $(ECO_SRC)/tb/jrx_model_tb.f; do \
+	   name=$$(basename $$list .f); name=$${name%_tb}; \
+	   log=$(ECO_TEST)/unit/$$name.log; status=0; \
+	   sed 's#^#$(ECO_SRC)/#' $$list > $(ECO_TEST)/unit/$$name.f; \
+	   $(call simulate,$(ECO_TEST)/unit/$$name.f,$${name}_tb,,$$log) || status=$$?; \
+	   if [ $$status -eq 0 ] && [[ "$$(tail -n 1 $$log)" =~ ^(UNIT|MODEL)\ PASS$$ ]]; then \
+	     echo "eco-unit $$name: PASS"; \
+	   else \
+	     tail -n 5 $$log; echo "eco-unit $$name: FAIL (exit $$status, log $$log)"; failed=$$((failed + 1)); \
+	   fi; \
+	 done; \
+	 [ $$failed -eq 0 ] || { echo "eco-unit: $$failed testbenches failed"; exit 1; }
+
+eco-bench: $(ECO_DESIGN)
+	@mkdir -p $(ECO_TEST)/bench $(BUILD)/sim
+	@sed 's#^#$(ECO_SRC)/#' $(ECO_SRC)/tb/jrx_tb.f > $(ECO_TEST)/bench/jrx_tb.f
+	@period=$$($(ECO_FIELD) clocks.0.period_ns); top=$$($(ECO_FIELD) bench.top); failed=0; runs=0; \
+	 while IFS= read -r plusargs; do \
+	   name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+	   log=$(ECO_TEST)/bench/$$name.log; status=0; runs=$$((runs + 1)); \
+	   $(call simulate,$(ECO_TEST)/bench/jrx_tb.f,$$top,$$plusargs +period_ns=$$period,$$log) || status=$$?; \
+	   if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	     echo "eco-bench $$name: PASS"; \
+	   else \
+	     echo "eco-bench $$name: FAIL (exit $$status, log $$log)"; failed=$$((failed + 1)); \
+	   fi; \
+	 done < <($(ECO_FIELD) bench.plusargs; echo "$(ECO_CASE_ARGS)"); \
+	 [ $$failed -eq 0 ] || { echo "eco-bench: $$failed of $$runs runs failed"; exit 1; }
+
+# The case must fail on the 1.0 RTL with the checker's line for set 14 at
+# K = 7, and pass on the patched RTL, with the copy's bench and model for both
+eco-case: $(ECO_DESIGN)
+	@mkdir -p $(ECO_TEST)/case $(BUILD)/sim
+	@sed -E 's#^(tb|model)/#$(ECO_SRC)/\1/#' $(ECO_SRC)/tb/jrx_tb.f > $(ECO_TEST)/case/rtl_1.0.f
+	@sed 's#^#$(ECO_SRC)/#' $(ECO_SRC)/tb/jrx_tb.f > $(ECO_TEST)/case/rtl_1.1.f
+	@period=$$($(ECO_FIELD) clocks.0.period_ns); top=$$($(ECO_FIELD) bench.top); result=0; \
+	 for rtl in 1.0 1.1; do \
+	   $(call simulate,$(ECO_TEST)/case/rtl_$$rtl.f,$$top,$(ECO_CASE_ARGS) +period_ns=$$period,$(ECO_TEST)/case/rtl_$$rtl.log) || true; \
+	 done; \
+	 old=$(ECO_TEST)/case/rtl_1.0.log; new=$(ECO_TEST)/case/rtl_1.1.log; \
+	 if [ "$$(tail -n 1 $$old)" = "BENCH FAIL" ] && grep -qF "$(ECO_CASE_LINE)" $$old; then \
+	   echo "eco-case 1.0 RTL: FAIL, as expected"; grep -F "$(ECO_CASE_LINE)" $$old | head -n 1; \
+	 else \
+	   echo "eco-case 1.0 RTL: no failure on set 14 (log $$old)"; result=1; \
+	 fi; \
+	 if [ "$$(tail -n 1 $$new)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$new; then \
+	   echo "eco-case patched RTL: PASS"; grep "ILAS end K=" $$new | sed 's/^\[[^]]*\] /  /'; \
+	 else \
+	   grep "BENCH ERROR" $$new | head -n 5; echo "eco-case patched RTL: FAIL (log $$new)"; result=1; \
+	 fi; \
+	 [ $$result -eq 0 ] && echo "eco-case: PASS" || { echo "eco-case: FAIL"; exit 1; }
+
 endif
 
 # Each step runs even after another fails, so that one landing shows every
