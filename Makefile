@@ -381,6 +381,7 @@ eco-signoff:
 	@$(MAKE) --no-print-directory eco-synth eco-layout 2>&1 | tee $(RELEASE)/eco_build.log
 	@status=0; \
 	 signoff run $(ECO_CONFIG) --record 2>&1 | tee $(RELEASE)/eco_signoff.log || status=1; \
+	 $(MAKE) --no-print-directory eco-case 2>&1 | tee $(RELEASE)/eco_case.log || status=1; \
 	 $(MAKE) --no-print-directory eco-checks 2>&1 | tee $(RELEASE)/eco_checks.log || status=1; \
 	 $(MAKE) --no-print-directory eco-worst-paths 2>&1 | tee $(RELEASE)/eco_worst_paths.log || status=1; \
 	 exit $$status
@@ -451,7 +452,7 @@ endif
 
 # Each step runs even after another fails, so that one landing shows every
 # fault. Steps that need the placed design are not run without it.
-CI_STEPS       := functional unit synth place check-placed equiv early check-floorplan eco-functional
+CI_STEPS       := functional unit synth place check-placed equiv early check-floorplan eco-functional eco-case
 CI_PLACED      := check-placed equiv early check-floorplan
 
 ci:
@@ -475,6 +476,8 @@ ci-functional:
 
 ci-eco-functional: eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench
+
+ci-eco-case: eco-case
 
 ci-unit: unit
 ci-synth: synth

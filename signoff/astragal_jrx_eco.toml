@@ -160,3 +160,12 @@ reason = "AHB-Lite burst and protection signals carry nothing a register slave n
 # -----------------------------------------------------------------------------
 [power]
 workload = "test=workload,seed=1"
+
+# -----------------------------------------------------------------------------
+# Planted fault of the ECO
+# -----------------------------------------------------------------------------
+# The whole-word ILAS flag of release 1.0, planted in the patched copy
+[[fault]]
+name  = "ilas_mark_word"
+patch = "tests/faults/ilas_mark_word.patch"
+fails = "bench:run/test=gearbox,seed=1"
