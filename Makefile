@@ -301,7 +301,8 @@ ECO_SIGNOFF    := $(BUILD)/signoff/astragal_jrx_eco
 ECO_SHARED     := $(wildcard flow/eco_*)
 ECO_COPIED     := design.json $(shell git ls-files rtl tb model 2>/dev/null || find rtl tb model -type f)
 
-.PHONY: eco-src eco-synth eco-layout eco-checks eco-worst-paths eco-signoff eco-case
+.PHONY: eco-src eco-synth eco-layout eco-checks eco-worst-paths eco-signoff eco-case eco-handoff eco-views \
+        eco-unit eco-bench
 
 # The synthesis and the checks of the copy run in a make of their own
 # (ECO_COPY=1), which takes the 1.0 rules with the copy's folders and files
@@ -375,10 +376,25 @@ eco-checks: $(ECO_DESIGN)
 eco-worst-paths:
 	@$(MAKE) --no-print-directory worst-paths $(ECO_CHECK_ARGS)
 
+# Hand-off views of the ECO layout, by the 1.0 rules. The final files of the
+# ECO stages are taken as they are, so that the copy's make never reaches for
+# a 1.0 stage in the ECO folder.
+ECO_HANDOFF    := $(ECO)/handoff
+ECO_VIEWS      := views/1.1
+
+eco-handoff: $(ECO_FINAL) $(ECO_FLOW)/final.gds
+	@$(MAKE) --no-print-directory handoff ECO_COPY=1 FLOW=$(ECO_FLOW) HANDOFF=$(ECO_HANDOFF) \
+	  $(foreach file,$^,-o $(file))
+
+eco-views: eco-handoff
+	@mkdir -p $(ECO_VIEWS)
+	@cp $(addprefix $(ECO_HANDOFF)/,$(VIEW_FILES)) $(ECO_VIEWS)/
+	@echo "eco-views: copied $(words $(VIEW_FILES)) views of the ECO layout into $(ECO_VIEWS); record the commit in views/README.rst"
+
 # Release 1.1 after release 1.0, logged in build/release
 eco-signoff:
 	@mkdir -p $(RELEASE)
-	@$(MAKE) --no-print-directory eco-synth eco-layout 2>&1 | tee $(RELEASE)/eco_build.log
+	@$(MAKE) --no-print-directory eco-synth eco-layout eco-handoff 2>&1 | tee $(RELEASE)/eco_build.log
 	@status=0; \
 	 signoff run $(ECO_CONFIG) --record 2>&1 | tee $(RELEASE)/eco_signoff.log || status=1; \
 	 $(MAKE) --no-print-directory eco-case 2>&1 | tee $(RELEASE)/eco_case.log || status=1; \
