@@ -186,7 +186,8 @@ synth: $(NETLIST)
 # The ECO stages of release 1.1 (flow/NN_eco_NAME.tcl) start from the routed
 # database of release 1.0 and are neither its stages nor its inputs
 STAGE_SCRIPTS  := $(shell ls flow/[0-9]*_*.tcl 2>/dev/null | xargs -r -n1 basename | sed 's/\.tcl$$//' | sort -V)
-ECO_STAGES     := $(filter %_eco_%,$(STAGE_SCRIPTS))
+# A filter pattern holds a single %, so the ECO stages are found by findstring
+ECO_STAGES     := $(foreach stage,$(STAGE_SCRIPTS),$(if $(findstring _eco_,$(stage)),$(stage)))
 LAYOUT_STAGES  := $(filter-out $(ECO_STAGES),$(STAGE_SCRIPTS))
 FLOW_SHARED    := $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(STAGE_SCRIPTS))) flow/eco_%,$(wildcard flow/*))
 CONSTRAINTS    := $(wildcard constraints/*.sdc)
