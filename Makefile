@@ -300,6 +300,7 @@ ECO_FLOW       := $(ECO)/flow
 ECO_CHECK      := $(ECO)/check
 ECO_SIGNOFF    := $(BUILD)/signoff/astragal_jrx_eco
 ECO_SHARED     := $(wildcard flow/eco_*)
+ECO_SCRIPTS    := scripts/eco_cones.py
 ECO_COPIED     := design.json $(shell git ls-files rtl tb model 2>/dev/null || find rtl tb model -type f)
 
 .PHONY: eco-src eco-synth eco-layout eco-checks eco-worst-paths eco-signoff eco-case
@@ -337,7 +338,7 @@ $(foreach index,$(shell seq 1 $(words $(ECO_STAGES))), \
   $(eval ECO_INPUT_$(word $(index),$(ECO_STAGES)) := $(word $(index),$(ECO_INPUTS))))
 
 $(STAMPS)/eco-%.sum: FORCE
-	@scripts/stamp.sh $@ flow/$*.tcl $(FLOW_SHARED) $(ECO_SHARED) $(CONSTRAINTS) $(ECO_INPUT_$*) $(ECO_NETLIST) \
+	@scripts/stamp.sh $@ flow/$*.tcl $(FLOW_SHARED) $(ECO_SHARED) $(ECO_SCRIPTS) $(CONSTRAINTS) $(ECO_INPUT_$*) $(ECO_NETLIST) \
 	  TRIGGER_STAGES=$(TRIGGER_STAGES)
 
 $(foreach stage,$(ECO_STAGES),$(eval $(STAMPS)/eco-$(stage).sum: $(ECO_INPUT_$(stage)) $(ECO_NETLIST)))
