@@ -160,3 +160,53 @@ reason = "AHB-Lite burst and protection signals carry nothing a register slave n
 # -----------------------------------------------------------------------------
 [power]
 workload = "test=workload,seed=1"
+
+# -----------------------------------------------------------------------------
+# Routed layout of release 1.0
+# -----------------------------------------------------------------------------
+[frozen]
+start  = "build/flow/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  # old cones of g_dp[0].u_gearbox.held_ilas and gb_ilas
+  "_064095_", "_064096_", "_064097_", "_064198_", "_065004_", "_065005_", "_065006_",
+  "_065007_", "_065008_", "_065270_", "_065271_", "_065272_", "_065304_", "_065305_",
+  "_065306_", "_098724_", "_098725_", "_098726_", "_098727_", "_098728_",
+  # new flop, a sink of clknet_leaf_29_core_clk_root5728
+  "g_dp[0].u_lane_dp.dp_ilas_high*",
+]
+reason = """the ILAS half-word patch removes the 20 gates of the old cones of \
+g_dp[0].u_gearbox.held_ilas and gb_ilas, and adds the flop \
+g_dp[0].u_lane_dp.dp_ilas_high as a new sink on the clock leaf of dp_ilas. The \
+new cone gates and repair cells (eco_*) and the fill, which comes out for \
+placement and goes back into the gaps, are not changes of these kinds, and an \
+entry that matches no change fails, so they are not listed."""
+
+# -----------------------------------------------------------------------------
+# Goals of the ECO
+# -----------------------------------------------------------------------------
+# The patch decides the counts. Lanes 1 to 3 have no ILAS mark in synthesis,
+# since only lane 0 drives smp_tuser, so it changes lane 0 alone: the sweep
+# of its old cones removes 20 gates, and it adds one flop and the 58 gates of
+# the new cones. Repair may add two cells for each of the 8 registers whose D
+# or SI input the ECO changes (the 7 of the patch and the scan successor of
+# the new flop). Fill is left out of these counts. A sign-off run of these
+# checks with --only, on the ECO layout that the stages of commit f8aa689
+# build, gave 59 cells added, 20 removed, 0 resized, 0 moved and 129 nets
+# rerouted.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 20
+
+[[goal]]
+figure = "cells_added"
+max = 75
+
+# The router also moves the wires of neighbouring nets, so this count has no
+# bound and is only recorded
+[[goal]]
+figure = "nets_rerouted"
