@@ -186,7 +186,8 @@ synth: $(NETLIST)
 # The ECO stages of release 1.1 (flow/NN_eco_NAME.tcl) start from the routed
 # database of release 1.0 and are neither its stages nor its inputs
 STAGE_SCRIPTS  := $(shell ls flow/[0-9]*_*.tcl 2>/dev/null | xargs -r -n1 basename | sed 's/\.tcl$$//' | sort -V)
-ECO_STAGES     := $(filter %_eco_%,$(STAGE_SCRIPTS))
+# A filter pattern holds a single %, so the ECO stages are found by findstring
+ECO_STAGES     := $(foreach stage,$(STAGE_SCRIPTS),$(if $(findstring _eco_,$(stage)),$(stage)))
 LAYOUT_STAGES  := $(filter-out $(ECO_STAGES),$(STAGE_SCRIPTS))
 FLOW_SHARED    := $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(STAGE_SCRIPTS))) flow/eco_%,$(wildcard flow/*))
 CONSTRAINTS    := $(wildcard constraints/*.sdc)
@@ -299,6 +300,7 @@ ECO_FLOW       := $(ECO)/flow
 ECO_CHECK      := $(ECO)/check
 ECO_SIGNOFF    := $(BUILD)/signoff/astragal_jrx_eco
 ECO_SHARED     := $(wildcard flow/eco_*)
+ECO_SCRIPTS    := scripts/eco_cones.py
 ECO_COPIED     := design.json $(shell git ls-files rtl tb model 2>/dev/null || find rtl tb model -type f)
 
 .PHONY: eco-src eco-synth eco-layout eco-checks eco-worst-paths eco-signoff eco-case eco-handoff eco-views \
@@ -337,7 +339,7 @@ $(foreach index,$(shell seq 1 $(words $(ECO_STAGES))), \
   $(eval ECO_INPUT_$(word $(index),$(ECO_STAGES)) := $(word $(index),$(ECO_INPUTS))))
 
 $(STAMPS)/eco-%.sum: FORCE
-	@scripts/stamp.sh $@ flow/$*.tcl $(FLOW_SHARED) $(ECO_SHARED) $(CONSTRAINTS) $(ECO_INPUT_$*) $(ECO_NETLIST) \
+	@scripts/stamp.sh $@ flow/$*.tcl $(FLOW_SHARED) $(ECO_SHARED) $(ECO_SCRIPTS) $(CONSTRAINTS) $(ECO_INPUT_$*) $(ECO_NETLIST) \
 	  TRIGGER_STAGES=$(TRIGGER_STAGES)
 
 $(foreach stage,$(ECO_STAGES),$(eval $(STAMPS)/eco-$(stage).sum: $(ECO_INPUT_$(stage)) $(ECO_NETLIST)))
