@@ -388,10 +388,15 @@ eco-handoff: $(ECO_FINAL) $(ECO_FLOW)/final.gds
 	@$(MAKE) --no-print-directory handoff ECO_COPY=1 FLOW=$(ECO_FLOW) HANDOFF=$(ECO_HANDOFF) \
 	  $(foreach file,$^,-o $(file))
 
+# The ECO keeps the outline, the pins and the constraints, so its abstract and
+# mode constraints equal those of 1.0 in views/, and only the timing views
+# differ
+ECO_VIEW_FILES := $(foreach corner,$(HANDOFF_CORNERS),astragal_jrx_$(corner).lib)
+
 eco-views: eco-handoff
 	@mkdir -p $(ECO_VIEWS)
-	@cp $(addprefix $(ECO_HANDOFF)/,$(VIEW_FILES)) $(ECO_VIEWS)/
-	@echo "eco-views: copied $(words $(VIEW_FILES)) views of the ECO layout into $(ECO_VIEWS); record the commit in views/README.rst"
+	@cp $(addprefix $(ECO_HANDOFF)/,$(ECO_VIEW_FILES)) $(ECO_VIEWS)/
+	@echo "eco-views: copied $(words $(ECO_VIEW_FILES)) views of the ECO layout into $(ECO_VIEWS); record the commit in views/README.rst"
 
 # Release 1.1 after release 1.0, logged in build/release
 eco-signoff:

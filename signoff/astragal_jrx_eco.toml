@@ -156,6 +156,30 @@ names  = ["hburst", "hprot", "htrans[0]"]
 reason = "AHB-Lite burst and protection signals carry nothing a register slave needs, and htrans[0] only tells SEQ from NONSEQ, which this slave treats alike"
 
 # -----------------------------------------------------------------------------
+# Hand-off views of the ECO layout, built by make eco-handoff. The abstract
+# and the mode constraints equal those of release 1.0.
+# -----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "views/astragal_jrx.lef"
+built     = "build/eco/handoff/astragal_jrx.lef"
+
+[[rebuilt]]
+committed = "views/astragal_jrx_func.sdc"
+built     = "build/eco/handoff/astragal_jrx_func.sdc"
+
+[[rebuilt]]
+committed = "views/astragal_jrx_shift.sdc"
+built     = "build/eco/handoff/astragal_jrx_shift.sdc"
+
+[[rebuilt]]
+committed = "views/1.1/astragal_jrx_SS.lib"
+built     = "build/eco/handoff/astragal_jrx_SS.lib"
+
+[[rebuilt]]
+committed = "views/1.1/astragal_jrx_FF.lib"
+built     = "build/eco/handoff/astragal_jrx_FF.lib"
+
+# -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
 [power]
