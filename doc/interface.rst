@@ -162,7 +162,7 @@ with ``smp_tvalid``.
    * - smp_tuser[4]
      - first set of a release
    * - smp_tuser[5]
-     - a lane 0 word that supplied the set holds octets of the ILAS (8b/10b only)
+     - the set holds octets of lane 0's ILAS (8b/10b only); release 1.0 also marks the set after the ILAS at F = 3 with an odd K
    * - smp_tuser[n], n = 0 to 3
      - a lane n word that supplied the set had a code error, an unexpected control character (8b/10b), an invalid header or a gap, or was the block-14 word that carried a failed CRC-12 check
    * - smp_tlast

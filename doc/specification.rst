@@ -307,9 +307,10 @@ number of frames, so E must be a multiple of 3. The ILAS is four multiframes of
 F x K octets. Each multiframe starts with /R/ (K28.0) and ends with /A/ (K28.3),
 the second holds /Q/ (K28.4) at octet 1 and the 14 configuration octets at
 octets 2 to 15, and data phase follows at once. The lane front end needs at
-least 24 /K/ in a row before the ILAS. With F = 3 and an odd K the ILAS ends in
-the middle of a lane word, so the sample set after it is also marked ILAS
-(section 5.2).
+least 24 /K/ in a row before the ILAS. With F = 3 and an odd K the ILAS ends
+after octet 3 of a lane word, and the sample set built from the rest of that
+word holds only data, so it is not marked ILAS (section 5.2). Release 1.0
+marked that set too.
 
 4 Data Path and Pipeline
 ========================
@@ -458,7 +459,10 @@ correctly. The history is the received stream, /K/ and the ILAS included. The
 word leaves the datapath one cycle after the read data (cycle 3).
 
 In 8b/10b the octets that lie less than 4 x F x K octets from the anchor (the
-ILAS) pass undescrambled, and every word that holds one is marked as ILAS. The
+ILAS) pass undescrambled. Each word carries an ILAS flag for its lower half
+(octets 0 to 3) and one for its upper half (octets 4 to 7), set when that half
+holds ILAS octets. The ILAS length is a multiple of four octets, so a half word
+is never split between the ILAS and data. The
 ILAS octets keep their decoded values, so /R/ reads 0x1C, /Q/ 0x9C and /A/ 0x7C.
 The 14 configuration octets, at F x K + 2 to F x K + 15 octets from the anchor,
 are captured for the ILAS registers. The captured flag clears on the anchor
@@ -494,7 +498,10 @@ and then fewer than six octets left in the store are discarded.
 The first beat of each release is marked first. The beat that holds the last
 octet of a multiframe (8b/10b, F x K octets) or of an extended multiblock
 (64b/66b, 256 x E octets), counted from the anchor, is marked last. A beat is
-marked in error or ILAS when any word that supplies it is.
+marked in error when any word that supplies it is. It is marked ILAS when one
+of its octets is an ILAS octet, because the store keeps the ILAS flag of each
+half word with its two pairs. At F = 3 with K = 7 the beats 0 to 13 are marked
+and beat 14, which comes from the data half of the last ILAS word, is not.
 
 5.3 Crossbar
 ------------
