@@ -409,6 +409,30 @@ eco-signoff:
 	 $(MAKE) --no-print-directory eco-worst-paths 2>&1 | tee $(RELEASE)/eco_worst_paths.log || status=1; \
 	 exit $$status
 
+# Sign-off's drc checks a draw of the die's windows of about 10 um. These run
+# the drc check alone with further seeds, side by side and each in a folder of
+# its own, and list which runs checked the windows that hold the ECO's added
+# cells. They stay outside make signoff.
+ECO_DRC        := $(BUILD)/eco_drc
+DRC_SEEDS      ?= 12 17 19
+DRC_JOBS       ?= 4
+CELL_LEFS      := $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: eco-drc-seeds eco-drc-windows
+
+eco-drc-seeds: $(ECO_FLOW)/final.gds
+	@mkdir -p $(ECO_DRC)
+	@for seed in $(DRC_SEEDS); do \
+	   signoff run $(ECO_CONFIG) --only drc --seed $$seed -j $(DRC_JOBS) --out $(ECO_DRC)/seed$$seed \
+	     > $(ECO_DRC)/seed$$seed.log 2>&1 & \
+	 done; wait
+	@for seed in $(DRC_SEEDS); do echo "seed $$seed: $$(tail -n 1 $(ECO_DRC)/seed$$seed.log)"; done
+
+eco-drc-windows:
+	@$(PYTHON_EXE) scripts/drc_windows.py --cells $(ECO_FLOW)/10_eco_edit_cells.txt --lef $(CELL_LEFS) \
+	  --def $(ECO_FLOW)/final.def --runs sign-off=$(ECO_SIGNOFF) $(foreach seed,$(DRC_SEEDS),seed-$(seed)=$(ECO_DRC)/seed$(seed)) \
+	  --rst $(ECO_DRC)/windows.rst
+
 # Unit testbenches, bench runs and the ILAS end case on the patched copy, with
 # file lists that name the copy's files and logs in build/eco/test
 ECO_TEST       := $(ECO)/test
