@@ -409,6 +409,18 @@ eco-signoff:
 	 $(MAKE) --no-print-directory eco-worst-paths 2>&1 | tee $(RELEASE)/eco_worst_paths.log || status=1; \
 	 exit $$status
 
+# Picture of the changed area, the added cells highlighted (OpenROAD)
+ECO_PICTURE    := doc/eco_area.png
+
+$(ECO_PICTURE): $(ECO_FLOW)/final.def $(ECO_FLOW)/10_eco_edit_cells.txt scripts/eco_picture.tcl
+	@QT_QPA_PLATFORM=offscreen JRX_ROOT=$(CURDIR) JRX_BUILD=$(CURDIR)/$(ECO_FLOW) JRX_DEF=$(abspath $<) \
+	  JRX_CELLS=$(abspath $(ECO_FLOW)/10_eco_edit_cells.txt) JRX_PICTURE=$(abspath $@) \
+	  openroad -gui -no_init -exit scripts/eco_picture.tcl > $(ECO_FLOW)/eco_picture.log 2>&1 \
+	  || { tail -n 20 $(ECO_FLOW)/eco_picture.log; exit 1; }
+	@tail -n 1 $(ECO_FLOW)/eco_picture.log
+
+eco-picture: $(ECO_PICTURE)
+
 # Sign-off's drc checks a draw of the die's windows of about 10 um. These run
 # the drc check alone with further seeds, side by side and each in a folder of
 # its own, and list which runs checked the windows that hold the ECO's added
@@ -418,7 +430,7 @@ DRC_SEEDS      ?= 12 17 19
 DRC_JOBS       ?= 4
 CELL_LEFS      := $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: eco-drc-seeds eco-drc-windows
+.PHONY: eco-drc-seeds eco-drc-windows eco-picture
 
 eco-drc-seeds: $(ECO_FLOW)/final.gds
 	@mkdir -p $(ECO_DRC)
