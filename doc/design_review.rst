@@ -237,8 +237,8 @@ the failing case given, and were reviewed in the same way.
    * - A8
      - low
      - 8b/10b at F = 3 with an odd K (F = 3, K = 11). The ILAS of 12 x K octets ends in the middle of a lane word, so sample set 2K holds only data but is built from a word that holds ILAS octets. The RTL marks it ILAS (``smp_tuser[5]``), as the datapath section of the specification states, while the interface table and the reference model marked only sets holding ILAS octets. No run drew an odd F x K.
-     - None in the RTL. The interface table and the reference model follow the specification's rule, and its link settings section says that set 2K is marked too.
-     - make sweep (odd F x K drawn in 8b/10b, 51 sessions at F = 3 with an odd K in the committed table), test=skew with +sweep_f=3 +sweep_k=11
+     - None in the RTL of release 1.0, whose interface table and reference model follow the specification's rule. Release 1.1 carries the ILAS flag per half word into the gearbox and marks only sets that hold ILAS octets, as an ECO on the 1.0 layout (section 7).
+     - 1.0: make sweep (odd F x K drawn in 8b/10b, 51 sessions at F = 3 with an odd K in the committed table), test=skew with +sweep_f=3 +sweep_k=11. 1.1: test=ilas_end and test=gearbox, make eco-case (fails on the 1.0 RTL at set 14), planted fault ilas_mark_word
 
 5 Mutant Survivors
 ==================
@@ -332,6 +332,9 @@ finding whose fix they undo.
    * - none
      - gray_bit_unsynced
      - sign-off crossings, in the release run only
+   * - A8
+     - ilas_mark_word
+     - bench run test=gearbox of release 1.1, planted by the ECO's configuration in the patched copy
 
 No top-level bench run catches request_path_short. With the request path no
 longer than the reset-level path, test=toggles still passes, so the same patch
@@ -341,3 +344,47 @@ more than a reset level. gray_bit_unsynced takes bit 0 of a buffer Gray write
 pointer into core_clk without its synchronizer. The two crossing faults need a
 fresh synthesis and the crossing search, several minutes each, so they are
 planted only at a release.
+
+7 Review of the Release 1.1 ECO
+===============================
+
+The ECO of release 1.1 (the ILAS flag per half word, made on the routed 1.0
+database) was reviewed from the requirements and its plan alone, with cases
+worked through it. The change itself was found sound. At F = 3 the ILAS ends
+at octet 12 x K, a multiple of four and of six, so flags per half word fill
+whole pairs and exactly 2 x K beats are marked at both gearbox phases. The
+findings, their fixes and what covers each are listed below.
+
+.. list-table:: ECO review
+   :header-rows: 1
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - medium
+     - Every row of the routed 1.0 database is filled, so with every start cell locked the detailed placer finds no site for the first new cell.
+     - The ECO stage takes the fill out, locks every other start cell, places the new cells and fills again. The frozen check does not count fill as a change and fails an exception that matches nothing, so the fill is not listed there, unlike the review's fix, and it is left out of the size goals.
+     - flow/10_eco_edit.tcl and 13_eco_finish.tcl (98,815 fill cells out, 98,788 back), sign-off frozen and placement (R13, R14)
+   * - E2
+     - medium
+     - Goals on cells added and nets rerouted set from the patch fail, because hold buffers cannot be counted beforehand and the router also moves neighbouring wires.
+     - Goals bound what the patch decides: no start cell moved, at most its 20 removed cells, and at most its 59 added cells plus two repair cells for each of the 8 registers whose inputs change. Nets rerouted is recorded without a bound.
+     - sign-off goals (59 added, 20 removed, 0 moved, 129 nets rerouted, R13 and R14)
+   * - E3
+     - medium
+     - A new sink on a leaf buffer and rerouted wires move old hold paths, and 1.0 has FF hold paths at +11.4 ps, so an old path can fail while no new one does.
+     - After the incremental route every endpoint is extracted and timed again at SS and FF in both modes, and repaired wherever it fails, with new cells only.
+     - flow/12_eco_repair.tcl (no endpoint failed, nothing added), sign-off slack (+45.3 ps setup, +11.4 ps hold, R13 and R14)
+   * - E4
+     - high
+     - Sign-off DRC checks 58 of the 288 windows in a run, so one run covers the windows of the new cells with a probability near zero.
+     - The run record lists which of those windows the sign-off run checked, and the drc check runs alone with further seeds until each has been checked once, outside make signoff.
+     - make eco-drc-seeds and eco-drc-windows (R15)
+   * - E5
+     - low
+     - The lock check was expected to fail on an ECO configuration of another name that includes the block's locked limits.
+     - None needed. Such a configuration passes the lock check, and its reports go to a folder of its own name.
+     - sign-off lock of signoff/astragal_jrx_eco.toml in CI and in R14

@@ -78,6 +78,29 @@ The committed constraints and timing views stand alone. The source constraints
 in constraints/ call the sign-off command's procedure for the mean clock arrival
 (section 4), so they need that command's SDC library to be read.
 
+Release 1.1 is an ECO on the same layout. Its pins, outline, abstract and mode
+constraints are those of release 1.0, and the ECO's sign-off compares a fresh
+build of each with the committed copy in views/. Its timing views differ and
+are committed in views/1.1, and its netlist, parasitics and GDS are built by
+``make eco-handoff`` into build/eco/handoff/. The release 1.1 views are listed
+below.
+
+.. list-table:: Hand-off views of release 1.1
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Abstract, func and shift constraints
+     - views/astragal_jrx.lef, views/astragal_jrx_func.sdc, views/astragal_jrx_shift.sdc (unchanged)
+   * - Timing, SS and FF
+     - views/1.1/astragal_jrx_SS.lib, views/1.1/astragal_jrx_FF.lib
+   * - Netlist, parasitics, GDS
+     - build/eco/handoff/astragal_jrx.v, .spef and .gds
+
+The one change of function is the ILAS mark of the sample stream
+(``smp_tuser[5]``). At F = 3 with an odd K, release 1.0 also marks the set
+after the ILAS, and release 1.1 does not.
+
 3 Clocks
 ========
 
