@@ -1,19 +1,84 @@
 .. ============================================================================
-.. release_notes.rst : Astragal-JRX release 1.0
+.. release_notes.rst : Astragal-JRX releases 1.0 and 1.1
 .. ============================================================================
 
 =================================
 Astragal-JRX Release Notes
 =================================
 
-1 Release 1.0
+1 Release 1.1
+=============
+
+Release 1.1 is commit 8cdae2d, and it is signed off. It changes one behaviour
+of release 1.0 at the sample stream. At
+F = 3 with an odd K in 8b/10b the ILAS of 12 x K octets ends after octet 3 of
+a lane word, and release 1.0 marks the sample set built from the data half of
+that word as ILAS (``smp_tuser[5]``, review finding A8). Release 1.1 marks a
+set only when it holds an ILAS octet. Every other configuration behaves as in
+release 1.0.
+
+The change was made as an ECO on the routed layout of release 1.0. The lane
+datapath gives the ILAS flag per half word, and the gearbox keeps it with the
+pairs of its store. The RTL, testbench and model changes are the patches in
+eco/, which make applies to a copy under build/eco, and the layout change is
+the scripted stages flow/10_eco_edit.tcl to 13_eco_finish.tcl on the 1.0
+database. They add one flop and 58 gates in lane 0, remove 20 gates, and move
+no cell of release 1.0. The ports, pins, outline, abstract and mode
+constraints are those of release 1.0, and only the timing views change
+(views/1.1).
+
+The runs behind it are listed below. Each is recorded in runs/.
+
+.. list-table:: Runs behind release 1.1
+   :header-rows: 1
+
+   * - Run
+     - What ran
+     - Result
+   * - R13
+     - the ILAS end case on both RTLs, the ECO stages, and the ECO's sign-off
+       checks with ``--only``
+     - the case fails on the 1.0 RTL and passes on the patched copy; every
+       check run passes
+   * - R14
+     - ``make signoff`` from a fresh clone: release 1.0 and its sign-off and
+       checks, then the ECO, its sign-off and checks
+     - SIGNOFF PASS for both (30 checks for 1.0, 31 for the ECO, the frozen
+       check among them); own checks pass on both layouts; the case fails
+       on the 1.0 RTL and passes on the patched copy
+   * - R15
+     - the drc check alone with seeds 12, 17 and 19 on the ECO layout
+     - each passes; with them every DRC window that holds an added cell has
+       been checked, while the draw of R14 held none of the six
+
+For integration, the sample stream's ILAS mark is the only change of
+function. The committed views in views/ still hold for the abstract and the
+mode constraints, and views/1.1 holds the SS and FF timing views of the ECO
+layout. The netlist, SPEF and GDS of release 1.1 are built into
+build/eco/handoff by ``make eco-handoff``.
+
+The points below are open or weaker in release 1.1, beside those of release
+1.0 in section 5.
+
+* The release bars (``--release``) were not run on the ECO configuration.
+* No endpoint failed after the ECO's incremental route, so its repair step,
+  which adds new cells only, has not acted on a real miss.
+* The gearbox store meets the last ILAS word with four pairs held only in the
+  gearbox unit testbench, because at the specification's lane rates the
+  top-level bench cannot reach that phase.
+* The frozen check takes no exception for the fill, which it does not count
+  as a change, so the fill is not listed there as the ECO review planned
+  (Design Review, section 7).
+
+2 Release 1.0
 =============
 
 Release 1.0 of astragal_jrx is commit d58e10e, the flat ASAP7 block with
 eight SRAM macros, one trigger stage (TRIGGER_STAGES = 1) and the outline
 frozen at 234.90 x 118.53 um. Its RTL is unchanged since the freeze at commit
-b350b99. Commits after d58e10e change only documents and run records, so the
-release is the layout that R11 built from that commit.
+b350b99. Later commits leave its RTL, constraints, layout scripts and sign-off
+configuration as they are, so ``make`` still builds the layout that R11 built
+from that commit, and release 1.1 starts from it.
 
 The runs behind it are listed below. Each is recorded in runs/.
 
@@ -36,8 +101,8 @@ The runs behind it are listed below. Each is recorded in runs/.
        commit ede9de9
      - 1,000 of 1,000 sessions pass, every release at 7 core cycles
 
-2 What Is Delivered
-===================
+3 What Is Delivered in Release 1.0
+==================================
 
 The deliverables of the requirements and where they stand are given below.
 
@@ -58,8 +123,8 @@ The deliverables of the requirements and where they stand are given below.
    * - Specification, interface, integration notes, design review
      - doc/
 
-3 What Is Closed
-================
+4 What Is Closed in Release 1.0
+===============================
 
 Release 1.0 is signed off. A clean ``make signoff`` of d58e10e ended in SIGNOFF
 PASS (R11) with every own check passing, the release bars passed on the same
@@ -121,8 +186,8 @@ gave 62,672 to 64,075 cells (R10). None was carried to layout, because none
 lowered the count by more than 140 cells and the lowest lets equal registers
 merge, which the synchronizers must not allow.
 
-4 What Stays Open
-=================
+5 What Stays Open in Release 1.0
+================================
 
 The points below stay open as limits of the release.
 
@@ -130,7 +195,7 @@ The points below stay open as limits of the release.
   E of 3 or more in 64b/66b, not at E = 1 or 2, whose stated ranges are 11
   and 26 words (Specification, section 6.6; review finding A7).
 * At F = 3 with an odd K the sample set after the ILAS carries the ILAS mark
-  (review finding A8).
+  (review finding A8). Release 1.1 removes it.
 * Four mutants are caught only by unit testbenches, which the sign-off mutants
   check does not count (Design Review, section 5).
 * Power, IR drop and the paths through the macros rest on typical-only macro

@@ -1087,8 +1087,11 @@ the requirements is a size estimate and not a target.
 
 Release 1.0 (commit d58e10e) is signed off against these targets. A clean
 ``make signoff`` ended in SIGNOFF PASS (run R11) with every own check passing,
-and the release bars passed on the same layout (run R12). The targets are
-listed below with the check that measures each.
+and the release bars passed on the same layout (run R12). Release 1.1 (commit
+8cdae2d), the ILAS mark ECO on that layout, is signed off against the same
+targets by its own configuration, whose whole sign-off passed in run R14 with
+the own checks. The targets are listed below with the check that measures
+each.
 
 .. list-table:: Targets
    :header-rows: 1

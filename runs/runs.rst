@@ -135,6 +135,33 @@ and fill.
      - 0
      - 70,830, 9,977 um2, 51.1%
      - SIGNOFF PASS with 31 checks, 10 of 10 planted faults, figures equal to R11's
+   * - R13 ILAS mark ECO
+     - ECO stages on the routed 1.0 database, sign-off checks with --only
+     - +45.3
+     - 0
+     - +11.4 (FF)
+     - n/a (incremental route)
+     - 0
+     - 70,869, 9,980 um2, 51.1%
+     - the case fails on 1.0 and passes on the copy; 59 cells added, 20 removed, none moved; every check run passes
+   * - R14 release 1.1 run
+     - make signoff of commit 8cdae2d, clean clone: 1.0, then the ECO
+     - +49.9 (1.0), +45.3 (1.1)
+     - 0
+     - +11.4 (FF)
+     - n/a
+     - 0
+     - 70,830 and 70,869
+     - SIGNOFF PASS for both (30 and 31 checks); own checks and worst paths pass on both
+   * - R15 DRC windows of the ECO
+     - drc check alone with seeds 12, 17 and 19 on the ECO layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - all six windows holding added cells checked, each run passes
 
 2 RTL Freeze
 ============
