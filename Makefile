@@ -183,13 +183,8 @@ synth: $(NETLIST)
 # -----------------------------------------------------------------------------
 # Layout stages: flow/N_NAME.tcl, each from the stage before it
 # -----------------------------------------------------------------------------
-# The ECO stages of release 1.1 (flow/NN_eco_NAME.tcl) start from the routed
-# database of release 1.0 and are neither its stages nor its inputs
-STAGE_SCRIPTS  := $(shell ls flow/[0-9]*_*.tcl 2>/dev/null | xargs -r -n1 basename | sed 's/\.tcl$$//' | sort -V)
-# A filter pattern holds a single %, so the ECO stages are found by findstring
-ECO_STAGES     := $(foreach stage,$(STAGE_SCRIPTS),$(if $(findstring _eco_,$(stage)),$(stage)))
-LAYOUT_STAGES  := $(filter-out $(ECO_STAGES),$(STAGE_SCRIPTS))
-FLOW_SHARED    := $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(STAGE_SCRIPTS))) flow/eco_%,$(wildcard flow/*))
+LAYOUT_STAGES  := $(shell ls flow/[0-9]*_*.tcl 2>/dev/null | xargs -r -n1 basename | sed 's/\.tcl$$//' | sort -V)
+FLOW_SHARED    := $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(LAYOUT_STAGES))),$(wildcard flow/*))
 CONSTRAINTS    := $(wildcard constraints/*.sdc)
 
 # the first stage reads the netlist, every later one the stage before it
@@ -265,8 +260,7 @@ check-floorplan: $(FLOW)/$(PLACED_STAGE).odb
 # The release run. From a clean checkout it builds synthesis, every layout
 # stage, the GDS and the hand-off views, runs the whole sign-off with its
 # figures recorded in runs/signoff.csv, then the project's own checks on the
-# same layout and the excerpt of sign-off's worst paths, and then the same for
-# the ECO of release 1.1 on that layout (eco-signoff). The steps after the
+# same layout and the excerpt of sign-off's worst paths. The steps after the
 # build run even after another fails, so that one pass shows every miss; the
 # log of each lands in build/release.
 RELEASE        := $(BUILD)/release
@@ -278,240 +272,11 @@ signoff:
 	 signoff run $(CONFIG) --record 2>&1 | tee $(RELEASE)/signoff.log || status=1; \
 	 $(MAKE) --no-print-directory checks 2>&1 | tee $(RELEASE)/checks.log || status=1; \
 	 $(MAKE) --no-print-directory worst-paths 2>&1 | tee $(RELEASE)/worst_paths.log || status=1; \
-	 $(MAKE) --no-print-directory eco-signoff || status=1; \
 	 exit $$status
-
-# -----------------------------------------------------------------------------
-# Release 1.1: the ILAS mark ECO on the routed database of release 1.0
-# -----------------------------------------------------------------------------
-# Release 1.0's sources stay as they are. The patches in eco/ are applied to a
-# copy of rtl/, tb/, model/ and design.json under build/eco/src, whose design
-# file names the copies. The ECO stages read the routed 1.0 database and the
-# synthesis of the patched RTL.
-ECO            := $(BUILD)/eco
-ECO_SRC        := $(ECO)/src
-ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
-ECO_DESIGN     := $(ECO)/design.json
-ECO_CONFIG     := signoff/astragal_jrx_eco.toml
-ECO_RTL        := $(addprefix $(ECO_SRC)/,$(call design_field,files))
-ECO_SYNTH      := $(ECO)/synth
-ECO_NETLIST    := $(ECO_SYNTH)/astragal_jrx.v
-ECO_FLOW       := $(ECO)/flow
-ECO_CHECK      := $(ECO)/check
-ECO_SIGNOFF    := $(BUILD)/signoff/astragal_jrx_eco
-ECO_SHARED     := $(wildcard flow/eco_*)
-ECO_SCRIPTS    := scripts/eco_cones.py
-ECO_COPIED     := design.json $(shell git ls-files rtl tb model 2>/dev/null || find rtl tb model -type f)
-
-.PHONY: eco-src eco-synth eco-layout eco-checks eco-worst-paths eco-signoff eco-case eco-handoff eco-views \
-        eco-unit eco-bench
-
-# The synthesis and the checks of the copy run in a make of their own
-# (ECO_COPY=1), which takes the 1.0 rules with the copy's folders and files
-ifeq ($(ECO_COPY),)
-
-$(STAMPS)/eco-src.sum: FORCE
-	@scripts/stamp.sh $@ $(ECO_PATCHES) $(ECO_COPIED) scripts/eco_design.py
-
-$(ECO_DESIGN): $(STAMPS)/eco-src.sum
-	@test -n "$(ECO_PATCHES)" || { echo "eco: no patches in eco/"; exit 1; }
-	@rm -rf $(ECO_SRC) $@
-	@mkdir -p $(ECO_SRC)
-	@tar -cf - $(ECO_COPIED) | tar -xf - -C $(ECO_SRC)
-	@for patch in $(ECO_PATCHES); do \
-	   patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
-	 done
-	@python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $@
-	@echo "eco: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC), design file $@"
-
-eco-src: $(ECO_DESIGN)
-
-# The patched RTL is synthesized as release 1.0 was, into a folder of its own
-$(ECO_NETLIST): $(ECO_DESIGN) FORCE
-	@$(MAKE) --no-print-directory synth ECO_COPY=1 SYNTH=$(ECO_SYNTH) STAMPS=$(ECO)/stamps RTL_FILES="$(ECO_RTL)"
-
-eco-synth: $(ECO_NETLIST)
-
-# the first ECO stage reads the routed 1.0 database, every later one the
-# stage before it
-ECO_INPUTS     := $(FLOW)/final.odb $(patsubst %,$(ECO_FLOW)/%.odb,$(ECO_STAGES))
-$(foreach index,$(shell seq 1 $(words $(ECO_STAGES))), \
-  $(eval ECO_INPUT_$(word $(index),$(ECO_STAGES)) := $(word $(index),$(ECO_INPUTS))))
-
-$(STAMPS)/eco-%.sum: FORCE
-	@scripts/stamp.sh $@ flow/$*.tcl $(FLOW_SHARED) $(ECO_SHARED) $(ECO_SCRIPTS) $(CONSTRAINTS) $(ECO_INPUT_$*) $(ECO_NETLIST) \
-	  TRIGGER_STAGES=$(TRIGGER_STAGES)
-
-$(foreach stage,$(ECO_STAGES),$(eval $(STAMPS)/eco-$(stage).sum: $(ECO_INPUT_$(stage)) $(ECO_NETLIST)))
-
-$(ECO_FLOW)/%.odb: $(STAMPS)/eco-%.sum
-	@mkdir -p $(ECO_FLOW)
-	@echo "eco $*: log $(ECO_FLOW)/$*.log"
-	@rm -f $@ $(ECO_FLOW)/$*.def
-	@$(call eco_stage,flow/$*.tcl,$(ECO_FLOW)/$*.log) || { tail -n 30 $(ECO_FLOW)/$*.log; exit 1; }
-	@test -s $@ && test -s $(ECO_FLOW)/$*.def || { echo "eco $*: no $@ or DEF written"; exit 1; }
-
-ECO_LAST       := $(lastword $(ECO_STAGES))
-ECO_FINAL      := $(addprefix $(ECO_FLOW)/final.,odb def v spef)
-
-ifneq ($(ECO_STAGES),)
-$(ECO_FINAL): $(ECO_FLOW)/$(ECO_LAST).odb
-	@test -s $@ || { echo "eco: $(ECO_LAST) wrote no $@"; exit 1; }
-else
-$(ECO_FINAL):
-	@echo "eco: no stage scripts flow/NN_eco_NAME.tcl"; exit 1
-endif
-
-$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def scripts/gds_merge.py
-	@$(call merge_gds,$<,$@,$(ECO_FLOW)/gds_merge.log)
-
-eco-layout: $(ECO_FINAL) $(ECO_FLOW)/final.gds
-
-# The project's own checks and the worst-path excerpt on the ECO layout, with
-# records of their own in runs/
-ECO_CHECK_ARGS  = ECO_COPY=1 FLOW=$(ECO_FLOW) CHECK=$(ECO_CHECK) RTL_FILES="$(ECO_RTL)" SIGNOFF_OUT=$(ECO_SIGNOFF) \
-                  GRAY_RECORD=runs/eco_gray_table.rst WORST_RECORD=runs/eco_worst_paths.rst
-
-eco-checks: $(ECO_DESIGN)
-	@$(MAKE) --no-print-directory checks $(ECO_CHECK_ARGS)
-
-eco-worst-paths:
-	@$(MAKE) --no-print-directory worst-paths $(ECO_CHECK_ARGS)
-
-# Hand-off views of the ECO layout, by the 1.0 rules. The final files of the
-# ECO stages are taken as they are, so that the copy's make never reaches for
-# a 1.0 stage in the ECO folder.
-ECO_HANDOFF    := $(ECO)/handoff
-ECO_VIEWS      := views/1.1
-
-eco-handoff: $(ECO_FINAL) $(ECO_FLOW)/final.gds
-	@$(MAKE) --no-print-directory handoff ECO_COPY=1 FLOW=$(ECO_FLOW) HANDOFF=$(ECO_HANDOFF) \
-	  $(foreach file,$^,-o $(file))
-
-# The ECO keeps the outline, the pins and the constraints, so its abstract and
-# mode constraints equal those of 1.0 in views/, and only the timing views
-# differ
-ECO_VIEW_FILES := $(foreach corner,$(HANDOFF_CORNERS),astragal_jrx_$(corner).lib)
-
-eco-views: eco-handoff
-	@mkdir -p $(ECO_VIEWS)
-	@cp $(addprefix $(ECO_HANDOFF)/,$(ECO_VIEW_FILES)) $(ECO_VIEWS)/
-	@echo "eco-views: copied $(words $(ECO_VIEW_FILES)) views of the ECO layout into $(ECO_VIEWS); record the commit in views/README.rst"
-
-# Release 1.1 after release 1.0, logged in build/release
-eco-signoff:
-	@mkdir -p $(RELEASE)
-	@$(MAKE) --no-print-directory eco-synth eco-layout eco-handoff 2>&1 | tee $(RELEASE)/eco_build.log
-	@status=0; \
-	 signoff run $(ECO_CONFIG) --record 2>&1 | tee $(RELEASE)/eco_signoff.log || status=1; \
-	 $(MAKE) --no-print-directory eco-case 2>&1 | tee $(RELEASE)/eco_case.log || status=1; \
-	 $(MAKE) --no-print-directory eco-checks 2>&1 | tee $(RELEASE)/eco_checks.log || status=1; \
-	 $(MAKE) --no-print-directory eco-worst-paths 2>&1 | tee $(RELEASE)/eco_worst_paths.log || status=1; \
-	 exit $$status
-
-# Picture of the changed area, the added cells highlighted (OpenROAD)
-ECO_PICTURE    := doc/eco_area.png
-
-$(ECO_PICTURE): $(ECO_FLOW)/final.def $(ECO_FLOW)/10_eco_edit_cells.txt scripts/eco_picture.tcl
-	@QT_QPA_PLATFORM=offscreen JRX_ROOT=$(CURDIR) JRX_BUILD=$(CURDIR)/$(ECO_FLOW) JRX_DEF=$(abspath $<) \
-	  JRX_CELLS=$(abspath $(ECO_FLOW)/10_eco_edit_cells.txt) JRX_PICTURE=$(abspath $@) \
-	  openroad -gui -no_init -exit scripts/eco_picture.tcl > $(ECO_FLOW)/eco_picture.log 2>&1 \
-	  || { tail -n 20 $(ECO_FLOW)/eco_picture.log; exit 1; }
-	@tail -n 1 $(ECO_FLOW)/eco_picture.log
-
-eco-picture: $(ECO_PICTURE)
-
-# Sign-off's drc checks a draw of the die's windows of about 10 um. These run
-# the drc check alone with further seeds, side by side and each in a folder of
-# its own, and list which runs checked the windows that hold the ECO's added
-# cells. They stay outside make signoff.
-ECO_DRC        := $(BUILD)/eco_drc
-DRC_SEEDS      ?= 12 17 19
-DRC_JOBS       ?= 4
-CELL_LEFS      := $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-
-.PHONY: eco-drc-seeds eco-drc-windows eco-picture
-
-eco-drc-seeds: $(ECO_FLOW)/final.gds
-	@mkdir -p $(ECO_DRC)
-	@for seed in $(DRC_SEEDS); do \
-	   signoff run $(ECO_CONFIG) --only drc --seed $$seed -j $(DRC_JOBS) --out $(ECO_DRC)/seed$$seed \
-	     > $(ECO_DRC)/seed$$seed.log 2>&1 & \
-	 done; wait
-	@for seed in $(DRC_SEEDS); do echo "seed $$seed: $$(tail -n 1 $(ECO_DRC)/seed$$seed.log)"; done
-
-eco-drc-windows:
-	@$(PYTHON_EXE) scripts/drc_windows.py --cells $(ECO_FLOW)/10_eco_edit_cells.txt --lef $(CELL_LEFS) \
-	  --def $(ECO_FLOW)/final.def --runs sign-off=$(ECO_SIGNOFF) $(foreach seed,$(DRC_SEEDS),seed-$(seed)=$(ECO_DRC)/seed$(seed)) \
-	  --rst $(ECO_DRC)/windows.rst
-
-# Unit testbenches, bench runs and the ILAS end case on the patched copy, with
-# file lists that name the copy's files and logs in build/eco/test
-ECO_TEST       := $(ECO)/test
-ECO_FIELD       = cd $(ECO_SRC) && python3 $(CURDIR)/scripts/design_field.py
-ECO_CASE_ARGS  := +test=ilas_end +seed=1
-ECO_CASE_LINE  := smp_tuser[5:4] 10 on set 14, expected 00
-
-eco-unit: $(ECO_DESIGN)
-	@mkdir -p $(ECO_TEST)/unit $(BUILD)/sim
-	@failed=0; \
-	 for list in $(ECO_SRC)/tb/unit/*.f $(ECO_SRC)/tb/jrx_model_tb.f; do \
-	   name=$$(basename $$list .f); name=$${name%_tb}; \
-	   log=$(ECO_TEST)/unit/$$name.log; status=0; \
-	   sed 's#^#$(ECO_SRC)/#' $$list > $(ECO_TEST)/unit/$$name.f; \
-	   $(call simulate,$(ECO_TEST)/unit/$$name.f,$${name}_tb,,$$log) || status=$$?; \
-	   if [ $$status -eq 0 ] && [[ "$$(tail -n 1 $$log)" =~ ^(UNIT|MODEL)\ PASS$$ ]]; then \
-	     echo "eco-unit $$name: PASS"; \
-	   else \
-	     tail -n 5 $$log; echo "eco-unit $$name: FAIL (exit $$status, log $$log)"; failed=$$((failed + 1)); \
-	   fi; \
-	 done; \
-	 [ $$failed -eq 0 ] || { echo "eco-unit: $$failed testbenches failed"; exit 1; }
-
-eco-bench: $(ECO_DESIGN)
-	@mkdir -p $(ECO_TEST)/bench $(BUILD)/sim
-	@sed 's#^#$(ECO_SRC)/#' $(ECO_SRC)/tb/jrx_tb.f > $(ECO_TEST)/bench/jrx_tb.f
-	@period=$$($(ECO_FIELD) clocks.0.period_ns); top=$$($(ECO_FIELD) bench.top); failed=0; runs=0; \
-	 while IFS= read -r plusargs; do \
-	   name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
-	   log=$(ECO_TEST)/bench/$$name.log; status=0; runs=$$((runs + 1)); \
-	   $(call simulate,$(ECO_TEST)/bench/jrx_tb.f,$$top,$$plusargs +period_ns=$$period,$$log) || status=$$?; \
-	   if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
-	     echo "eco-bench $$name: PASS"; \
-	   else \
-	     echo "eco-bench $$name: FAIL (exit $$status, log $$log)"; failed=$$((failed + 1)); \
-	   fi; \
-	 done < <($(ECO_FIELD) bench.plusargs; echo "$(ECO_CASE_ARGS)"); \
-	 [ $$failed -eq 0 ] || { echo "eco-bench: $$failed of $$runs runs failed"; exit 1; }
-
-# The case must fail on the 1.0 RTL with the checker's line for set 14 at
-# K = 7, and pass on the patched RTL, with the copy's bench and model for both
-eco-case: $(ECO_DESIGN)
-	@mkdir -p $(ECO_TEST)/case $(BUILD)/sim
-	@sed -E 's#^(tb|model)/#$(ECO_SRC)/\1/#' $(ECO_SRC)/tb/jrx_tb.f > $(ECO_TEST)/case/rtl_1.0.f
-	@sed 's#^#$(ECO_SRC)/#' $(ECO_SRC)/tb/jrx_tb.f > $(ECO_TEST)/case/rtl_1.1.f
-	@period=$$($(ECO_FIELD) clocks.0.period_ns); top=$$($(ECO_FIELD) bench.top); result=0; \
-	 for rtl in 1.0 1.1; do \
-	   $(call simulate,$(ECO_TEST)/case/rtl_$$rtl.f,$$top,$(ECO_CASE_ARGS) +period_ns=$$period,$(ECO_TEST)/case/rtl_$$rtl.log) || true; \
-	 done; \
-	 old=$(ECO_TEST)/case/rtl_1.0.log; new=$(ECO_TEST)/case/rtl_1.1.log; \
-	 if [ "$$(tail -n 1 $$old)" = "BENCH FAIL" ] && grep -qF "$(ECO_CASE_LINE)" $$old; then \
-	   echo "eco-case 1.0 RTL: FAIL, as expected"; grep -F "$(ECO_CASE_LINE)" $$old | head -n 1; \
-	 else \
-	   echo "eco-case 1.0 RTL: no failure on set 14 (log $$old)"; result=1; \
-	 fi; \
-	 if [ "$$(tail -n 1 $$new)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$new; then \
-	   echo "eco-case patched RTL: PASS"; grep "ILAS end K=" $$new | sed 's/^\[[^]]*\] /  /'; \
-	 else \
-	   grep "BENCH ERROR" $$new | head -n 5; echo "eco-case patched RTL: FAIL (log $$new)"; result=1; \
-	 fi; \
-	 [ $$result -eq 0 ] && echo "eco-case: PASS" || { echo "eco-case: FAIL"; exit 1; }
-
-endif
 
 # Each step runs even after another fails, so that one landing shows every
 # fault. Steps that need the placed design are not run without it.
-CI_STEPS       := functional unit synth place check-placed equiv early check-floorplan eco-functional eco-case
+CI_STEPS       := functional unit synth place check-placed equiv early check-floorplan
 CI_PLACED      := check-placed equiv early check-floorplan
 
 ci:
@@ -532,11 +297,6 @@ ci:
 
 ci-functional:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
-
-ci-eco-functional: eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench
-
-ci-eco-case: eco-case
 
 ci-unit: unit
 ci-synth: synth

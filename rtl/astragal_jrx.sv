@@ -249,6 +249,7 @@ module astragal_jrx
   logic [LANES-1:0]             dp_valid;
   logic [LANES-1:0]             dp_error;
   logic [LANES-1:0]             dp_ilas;
+  logic [LANES-1:0]             dp_ilas_high;
   logic [LANES-1:0][15:0]       code_error_count;
   logic [LANES-1:0][15:0]       crc_error_count;
   logic [LANES-1:0][111:0]      ilas_octets;
@@ -278,6 +279,7 @@ module astragal_jrx
       .dp_valid         (dp_valid[lane]),
       .dp_error         (dp_error[lane]),
       .dp_ilas          (dp_ilas[lane]),
+      .dp_ilas_high     (dp_ilas_high[lane]),
       .code_error_count (code_error_count[lane]),
       .crc_error_count  (crc_error_count[lane]),
       .ilas_octets      (ilas_octets[lane]),
@@ -285,20 +287,21 @@ module astragal_jrx
     );
 
     jrx_gearbox u_gearbox (
-      .clk      (core_clk),
-      .rst      (core_rst),
-      .cfg      (core_cfg),
-      .run      (run),
-      .dp_data  (dp_data[lane]),
-      .dp_valid (dp_valid[lane]),
-      .dp_error (dp_error[lane]),
-      .dp_ilas  (dp_ilas[lane]),
-      .gb_data  (gb_data[lane]),
-      .gb_valid (gb_valid[lane]),
-      .gb_error (gb_error[lane]),
-      .gb_ilas  (gb_ilas[lane]),
-      .gb_first (gb_first[lane]),
-      .gb_last  (gb_last[lane])
+      .clk          (core_clk),
+      .rst          (core_rst),
+      .cfg          (core_cfg),
+      .run          (run),
+      .dp_data      (dp_data[lane]),
+      .dp_valid     (dp_valid[lane]),
+      .dp_error     (dp_error[lane]),
+      .dp_ilas      (dp_ilas[lane]),
+      .dp_ilas_high (dp_ilas_high[lane]),
+      .gb_data      (gb_data[lane]),
+      .gb_valid     (gb_valid[lane]),
+      .gb_error     (gb_error[lane]),
+      .gb_ilas      (gb_ilas[lane]),
+      .gb_first     (gb_first[lane]),
+      .gb_last      (gb_last[lane])
     );
 
   end

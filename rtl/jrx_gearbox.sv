@@ -13,6 +13,7 @@ module jrx_gearbox
   input  logic              dp_valid,
   input  logic              dp_error,
   input  logic              dp_ilas,
+  input  logic              dp_ilas_high,
   output logic [WORD_W-1:0] gb_data,
   output logic              gb_valid,
   output logic              gb_error,
@@ -68,8 +69,8 @@ module jrx_gearbox
   // ---------------------------------------------------------------------------
   // Octet store
   // ---------------------------------------------------------------------------
-  // Octets are held in pairs, which never split a word, so the word flags are
-  // kept a pair. The read side upstream reads no more than three words in four
+  // Octets are held in pairs, which never split a word or a half word, so the
+  // error flag of the word and the ILAS flag of the half word are kept a pair. The read side upstream reads no more than three words in four
   // cycles for these frame sizes, which bounds the store at five pairs before
   // a word is added.
   logic [79:0]  held;
@@ -90,7 +91,7 @@ module jrx_gearbox
     if (dp_valid) begin
       avail       = avail | (128'(dp_data) << (16 * held_pairs));
       avail_error = avail_error | (8'({4{dp_error}}) << held_pairs);
-      avail_ilas  = avail_ilas | (8'({4{dp_ilas}}) << held_pairs);
+      avail_ilas  = avail_ilas | (8'({{2{dp_ilas_high}}, {2{dp_ilas}}}) << held_pairs);
       avail_pairs = avail_pairs + 4'd4;
     end
     emit = (avail_pairs >= 4'd3);

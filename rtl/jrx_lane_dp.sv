@@ -19,6 +19,7 @@ module jrx_lane_dp
   output logic              dp_valid,
   output logic              dp_error,
   output logic              dp_ilas,
+  output logic              dp_ilas_high,
   output logic [15:0]       code_error_count,
   output logic [15:0]       crc_error_count,
   output logic [111:0]      ilas_octets,
@@ -196,21 +197,25 @@ module jrx_lane_dp
   // Output word
   // ---------------------------------------------------------------------------
   // An unexpected control character in 8b/10b data counts as a code error.
+  // The ILAS flags mark the lower and the upper half word, because at F = 3
+  // with an odd K the ILAS ends after octet 3 of its last word.
   logic code_error;
 
   assign code_error = rd_flags[FLAG_ERROR] | (rd_flags[FLAG_SHBIT] & ~cfg.mode_64b66b);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      dp_data  <= '0;
-      dp_valid <= 1'b0;
-      dp_error <= 1'b0;
-      dp_ilas  <= 1'b0;
+      dp_data      <= '0;
+      dp_valid     <= 1'b0;
+      dp_error     <= 1'b0;
+      dp_ilas      <= 1'b0;
+      dp_ilas_high <= 1'b0;
     end else begin
-      dp_data  <= plain;
-      dp_valid <= rd_valid;
-      dp_error <= rd_valid & (code_error | crc_mismatch);
-      dp_ilas  <= rd_valid & (ilas_left != '0);
+      dp_data      <= plain;
+      dp_valid     <= rd_valid;
+      dp_error     <= rd_valid & (code_error | crc_mismatch);
+      dp_ilas      <= rd_valid & (ilas_left != '0);
+      dp_ilas_high <= rd_valid & (ilas_left > 11'd4);
     end
   end
 

@@ -228,6 +228,13 @@ name  = "gearbox_unthrottled"
 patch = "tests/faults/gearbox_unthrottled.patch"
 fails = "bench:run/test=gearbox,seed=1"
 
+# Release 1.0's whole-word ILAS flag, which marked the set after the ILAS at
+# F = 3 with an odd K
+[[fault]]
+name  = "ilas_mark_word"
+patch = "tests/faults/ilas_mark_word.patch"
+fails = "bench:run/test=gearbox,seed=1"
+
 # Synthesis and the crossing search take several minutes, so these two run at
 # a release only
 [[fault]]
