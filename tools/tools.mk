@@ -45,15 +45,6 @@ JRX_ROOT=$(CURDIR) JRX_BUILD=$(CURDIR)/$(FLOW) JRX_NETLIST=$(CURDIR)/$(NETLIST) 
   laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
 endef
 
-# An ECO stage reads the routed 1.0 database from JRX_START and the patched
-# synthesis from JRX_NETLIST
-# $(call eco_stage,SCRIPT,LOG)
-define eco_stage
-JRX_ROOT=$(CURDIR) JRX_BUILD=$(CURDIR)/$(ECO_FLOW) JRX_START=$(CURDIR)/$(FLOW) JRX_NETLIST=$(CURDIR)/$(ECO_NETLIST) \
-TRIGGER_STAGES=$(TRIGGER_STAGES) \
-  laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
-endef
-
 # $(call check_floorplan,STAGE)
 define check_floorplan
 status=0; \
