@@ -52,7 +52,7 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/backend.mk
 
-.PHONY: help unit bench sweep case-throughput case-sweep model synth floorplan place layout equiv early signoff fault-netlist \
+.PHONY: help unit bench sweep case-throughput case-sweep model synth polarity polarity-check floorplan place layout equiv early signoff fault-netlist \
         check-placed check-floorplan ci ci-% clean FORCE
 
 help:
@@ -181,6 +181,41 @@ $(NETLIST): $(STAMPS)/synth.sum
 synth: $(NETLIST)
 
 # -----------------------------------------------------------------------------
+# Register polarity
+# -----------------------------------------------------------------------------
+# A register whose true value is read only through the inverter behind its QN
+# holds the complement instead, where the last gate of its D cone has an
+# inverting twin or is an inverter. The synthesized netlist stays the
+# reference of the equivalence proof, and layout reads the step's netlist.
+POLARITY       := $(SYNTH)/polarity
+LAYOUT_NETLIST := $(POLARITY)/astragal_jrx.v
+
+$(LAYOUT_NETLIST): $(NETLIST) scripts/complement_registers.py $(CONFIG)
+	@mkdir -p $(POLARITY)
+	@rm -f $@
+	@python3 scripts/complement_registers.py $(NETLIST) $(addprefix --lib ,$(SYNTH_LIBS)) --config $(CONFIG) \
+	  --output $@ --table $(POLARITY)/complemented.tsv --summary $(POLARITY)/summary.txt > $(POLARITY)/polarity.log 2>&1 \
+	  || { tail -n 20 $(POLARITY)/polarity.log; exit 1; }
+	@head -n 5 $(POLARITY)/summary.txt
+
+polarity: $(LAYOUT_NETLIST)
+
+# The step alone, before any layout: the netlist linked without a placement is
+# taken as the final layout, and sign-off's logic checks and the equivalence
+# proof judge it against the synthesized netlist and the RTL
+POLARITY_CHECK := $(BUILD)/polarity_check
+
+polarity-check: $(LAYOUT_NETLIST)
+	@mkdir -p $(POLARITY_CHECK)/flow
+	@rm -f $(POLARITY_CHECK)/flow/final.def
+	@$(MAKE) --no-print-directory fault-netlist FLOW=$(POLARITY_CHECK)/flow
+	@status=0; \
+	 signoff run $(CONFIG) --only equiv,rtl,structure,crossings -D flow=$(POLARITY_CHECK)/flow \
+	   --out $(POLARITY_CHECK)/signoff 2>&1 | tee $(POLARITY_CHECK)/signoff.log || status=1; \
+	 $(call prove_equal,$(LAYOUT_NETLIST),$(POLARITY_CHECK)/equiv) 2>&1 | tee $(POLARITY_CHECK)/equiv.log || status=1; \
+	 exit $$status
+
+# -----------------------------------------------------------------------------
 # Layout stages: flow/N_NAME.tcl, each from the stage before it
 # -----------------------------------------------------------------------------
 LAYOUT_STAGES  := $(shell ls flow/[0-9]*_*.tcl 2>/dev/null | xargs -r -n1 basename | sed 's/\.tcl$$//' | sort -V)
@@ -188,7 +223,7 @@ FLOW_SHARED    := $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(LAYOUT_STAGE
 CONSTRAINTS    := $(wildcard constraints/*.sdc)
 
 # the first stage reads the netlist, every later one the stage before it
-STAGE_INPUTS   := $(NETLIST) $(patsubst %,$(FLOW)/%.odb,$(LAYOUT_STAGES))
+STAGE_INPUTS   := $(LAYOUT_NETLIST) $(patsubst %,$(FLOW)/%.odb,$(LAYOUT_STAGES))
 $(foreach index,$(shell seq 1 $(words $(LAYOUT_STAGES))), \
   $(eval INPUT_$(word $(index),$(LAYOUT_STAGES)) := $(word $(index),$(STAGE_INPUTS))))
 
@@ -224,7 +259,7 @@ endif
 # A planted crossing fault is judged on a fresh synthesis without a layout.
 # The linked netlist overwrites any routed final.def, so this target is meant
 # for the copies that the faults check makes.
-fault-netlist: $(NETLIST)
+fault-netlist: $(LAYOUT_NETLIST)
 	@mkdir -p $(FLOW)
 	@rm -f $(FLOW)/final.def
 	@$(call layout,scripts/linked_netlist.tcl,$(FLOW)/linked_netlist.log) || { tail -n 20 $(FLOW)/linked_netlist.log; exit 1; }

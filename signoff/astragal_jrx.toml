@@ -5,10 +5,15 @@
 include = "signoff/astragal_jrx.limits.toml"
 design  = "design.json"
 
+# The layout folder; the register polarity step is judged alone on a linked
+# netlist with -D flow=build/polarity_check/flow
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/synth/astragal_jrx.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+def   = "$flow/final.def"
+gds   = "$flow/final.gds"
 
 # -----------------------------------------------------------------------------
 # Macros: the project's own models, because the kit's have wrong ports or OR
