@@ -41,7 +41,7 @@ endef
 # -----------------------------------------------------------------------------
 # $(call layout,SCRIPT,LOG)
 define layout
-JRX_ROOT=$(CURDIR) JRX_BUILD=$(CURDIR)/$(FLOW) JRX_NETLIST=$(CURDIR)/$(NETLIST) TRIGGER_STAGES=$(TRIGGER_STAGES) \
+JRX_ROOT=$(CURDIR) JRX_BUILD=$(CURDIR)/$(FLOW) JRX_NETLIST=$(CURDIR)/$(LAYOUT_NETLIST) TRIGGER_STAGES=$(TRIGGER_STAGES) \
   laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
 endef
 
