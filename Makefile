@@ -274,6 +274,41 @@ signoff:
 	 $(MAKE) --no-print-directory worst-paths 2>&1 | tee $(RELEASE)/worst_paths.log || status=1; \
 	 exit $$status
 
+# -----------------------------------------------------------------------------
+# Cells by class
+# -----------------------------------------------------------------------------
+# Counts, area and power by class of a routed DEF, held to the figures of the
+# sign-off run that measured it. Give DEF and CLASS_SIGNOFF to read another
+# release.
+DEF            ?= $(FLOW)/final.def
+CLASS_SIGNOFF  ?= $(BUILD)/signoff/astragal_jrx
+COMPLEMENTED   ?= (^|\.)cpl_
+CELL_CLASSES   := python3 scripts/cell_classes.py $(addprefix --lef ,$(KIT_LEFS))
+CLASS_CASES    := $(CHECK)/cases
+
+.PHONY: cell-classes case-cell-classes
+
+cell-classes:
+	@mkdir -p $(CHECK)
+	@$(CELL_CLASSES) --def $(DEF) --signoff $(CLASS_SIGNOFF) --complemented '$(COMPLEMENTED)' \
+	  | tee $(CHECK)/cell_classes.rst
+
+check-cases: case-cell-classes
+
+case-cell-classes:
+	@mkdir -p $(CLASS_CASES)
+	@for case in miscount truncated; do \
+	   ! $(CELL_CLASSES) --def tests/cases/cell_classes_small.def --signoff tests/cases/cell_classes_$$case \
+	     > $(CLASS_CASES)/cell_classes_$$case.out 2>&1 \
+	     || { echo "case cell_classes_$$case: not caught"; exit 1; }; \
+	 done
+	@grep -q "^FAIL  placed cells 9 here, 10 in report.json" $(CLASS_CASES)/cell_classes_miscount.out \
+	  && echo "case cell_classes_miscount: caught" \
+	  || { echo "case cell_classes_miscount: not as expected, see $(CLASS_CASES)/cell_classes_miscount.out"; exit 1; }
+	@grep -q "^FAIL  .*instances.tsv line 12 has 3 fields" $(CLASS_CASES)/cell_classes_truncated.out \
+	  && echo "case cell_classes_truncated: caught" \
+	  || { echo "case cell_classes_truncated: not as expected, see $(CLASS_CASES)/cell_classes_truncated.out"; exit 1; }
+
 # Each step runs even after another fails, so that one landing shows every
 # fault. Steps that need the placed design are not run without it.
 CI_STEPS       := functional unit synth place check-placed equiv early check-floorplan
