@@ -49,15 +49,25 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 # Outline and utilization
 # -----------------------------------------------------------------------------
+# The outline was frozen at RTL freeze and stays for every release, so the die
+# is held to those figures and not to the settings alone
+set frozen_die_width  234.90
+set frozen_die_height 118.53
+
 check outline {
   set width  [um [$core dx]]
   set height [um [$core dy]]
   set ok [expr {abs($width - $core_width) < 0.01 && abs($height - $core_height) < 0.01
-                && abs($width / $height - 2.0) < 0.01}]
-  result outline $ok [format "core %.2f x %.2f um, settings %.2f x %.2f, ratio %.3f" \
-    $width $height $core_width $core_height [expr {$width / $height}]]
+                && abs($width / $height - 2.0) < 0.01
+                && abs([um [$die dx]] - $frozen_die_width) < 0.005
+                && abs([um [$die dy]] - $frozen_die_height) < 0.005}]
+  result outline $ok [format "core %.2f x %.2f um, settings %.2f x %.2f, ratio %.3f, die %.2f x %.2f (frozen %.2f x %.2f)" \
+    $width $height $core_width $core_height [expr {$width / $height}] \
+    [um [$die dx]] [um [$die dy]] $frozen_die_width $frozen_die_height]
 }
 
+# A smaller netlist in the frozen outline starts below the utilization from
+# which the outline was sized, so only the ceiling is held
 check utilization {
   set area 0.0
   foreach inst [$block getInsts] {
@@ -66,8 +76,8 @@ check utilization {
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set utilization [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
-  set ok [expr {$utilization >= $start_utilization - 0.01 && $utilization <= $max_placed_utilization}]
-  result utilization $ok [format "%.1f%% of the core, from %.0f%% at the start to at most %.0f%% placed" \
+  set ok [expr {$utilization <= $max_placed_utilization}]
+  result utilization $ok [format "%.1f%% of the core (outline sized at %.0f%%), at most %.0f%% placed" \
     [expr {100 * $utilization}] [expr {100 * $start_utilization}] [expr {100 * $max_placed_utilization}]]
 }
 

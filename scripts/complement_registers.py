@@ -10,7 +10,8 @@ register whose true value is read. Where the inverters are the only loads of
 QN, the register can store the complement instead: its D takes the complement
 by swapping the last gate of the D cone for its inverting twin, or by taking
 the input of an inverter that drives D, and QN then drives the loads of the
-inverters with the true value.
+inverters with the true value. Only registers with a synchronous reset value
+are changed, since the proof pairs no others.
 
 A complemented register takes a new instance name (cpl_ before its own name),
 and the net that its QN drives takes the RTL register's name, so that an
@@ -27,6 +28,7 @@ import tomllib
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
 FLOP = re.compile(r"^DFF")
+RESET = re.compile(r"\$_SDFF")
 INVERTER = re.compile(r"^INVx\d+_")
 PREFIX = "cpl_"
 
@@ -302,6 +304,8 @@ def main():
     names = {plain(name) for name in instances} | {plain(net) for net in drivers} | {plain(net) for net in loads}
 
     flops = sorted(name for name, instance in instances.items() if FLOP.match(instance.cell))
+    if not any(RESET.search(name) for name in flops):
+        sys.exit("FAIL  no register name carries a reset type, so none could be judged")
     unclocked = [name for name in flops if clocks[name] is None]
     if unclocked:
         sys.exit(f"FAIL  {len(unclocked)} registers with no clock port found, first {plain(unclocked[0])}")
@@ -322,6 +326,13 @@ def main():
         register = register_name(flop)
         clock = clocks[flop]
         data, output = instance.pins["D"][0], instance.pins["QN"][0]
+
+        # The equivalence proof pairs a complemented register with its RTL
+        # register only where a reset sets both, so a register without a reset
+        # value keeps its polarity
+        if not RESET.search(flop):
+            reasons["no reset value"] += 1
+            continue
 
         # crossings and synchronizer stages keep their polarity
         if any(pattern.match(register) for pattern in crossing):
@@ -381,7 +392,7 @@ def main():
             new_data = data
             drop_source = False
 
-        new_name = "\\" + re.sub(r"([^.]*)$", PREFIX + r"\1", plain(flop)) + " "
+        new_name = "\\" + re.sub(r"([^.]*)$", PREFIX + r"\1", plain(flop), count=1) + " "
         net_name = "\\" + register + " "
         if plain(new_name) in names or register in names:
             reasons["name taken"] += 1

@@ -188,6 +188,23 @@ built     = "build/handoff/astragal_jrx_FF.lib"
 workload = "test=workload,seed=1"
 
 # -----------------------------------------------------------------------------
+# Goals of release 1.2: area and power recovered at the same outline and pins
+# -----------------------------------------------------------------------------
+# From release 1.1's 70,869 placed cells, 9,980 um2 of standard cells and
+# 61.98 mW at the workload, with the workload and power settings unchanged
+[[goal]]
+figure = "placed_cells"
+max    = 65000
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 9800
+
+[[goal]]
+figure = "power_mw"
+max    = 61.97
+
+# -----------------------------------------------------------------------------
 # Planted faults, each undoing the fix of a review finding
 # -----------------------------------------------------------------------------
 [[fault]]
