@@ -3,6 +3,7 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 # -----------------------------------------------------------------------------
 # Design at both corners
@@ -74,6 +75,142 @@ clock_tree_synthesis \
   -max_skew 40 \
   -apply_ndr half
 set_dont_touch $clock_roots
+
+# -----------------------------------------------------------------------------
+# Lane input branches
+# -----------------------------------------------------------------------------
+# The PHY launches rx_dataN with the rx_clkN edge at the pin, so every
+# picosecond of tree latency at the registers that take the lane word is paid
+# in hold cells on all 80 inputs. These registers and the two copies behind
+# them are moved to a branch of their own, fed from the clock port beside the
+# tree's root, and so clocked about one tree level early. Their paths into the
+# front end pass the comma search or the shifter, which hold that much at FF.
+# A branch that lands more than branch_skew before the lane's latest register
+# at SS takes a weaker root, one size at a time, and then a further stage.
+# That keeps 20 ps of the 80 ps skew target for routing.
+set branch_root_cell  BUFx24_ASAP7_75t_$clock_vt
+set branch_root_sizes [lmap size {16f 12f 8 6f 4} { string cat BUFx $size _ASAP7_75t_ $clock_vt }]
+set branch_leaf_cell  BUFx12f_ASAP7_75t_$clock_vt
+set branch_leaf_load  48
+set branch_skew       60.0
+
+proc centre_of {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] left bottom
+    incr x $left
+    incr y $bottom
+  }
+  list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+}
+
+proc new_clock_cell {master name input output location} {
+  set block [ord::get_db_block]
+  set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Buffers of the tree left without loads go, up to the first that still drives
+proc remove_bare_buffers {nets} {
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} continue
+    set driver [lindex [$net getITerms] 0]
+    set inst   [$driver getInst]
+    if {![$driver isOutputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    lappend nets $input
+  }
+}
+
+# Root beside the registers on the clock port, and one leaf for each
+# branch_leaf_load registers, taken in rows
+proc build_lane_branch {lane registers} {
+  global branch_root_cell branch_leaf_cell branch_leaf_load
+  set block [ord::get_db_block]
+  set trunk [odb::dbNet_create $block rx_clk${lane}_lane_input]
+  set root  [new_clock_cell $branch_root_cell rx_clk${lane}_lane_input_root \
+               [$block findNet rx_clk$lane] $trunk [centre_of $registers]]
+
+  set rows    [lsort -integer -index 1 [lmap inst $registers { list $inst [lindex [$inst getLocation] 1] }]]
+  set leaves  [expr {int(ceil([llength $rows] / double($branch_leaf_load)))}]
+  set share   [expr {double([llength $rows]) / $leaves}]
+  set cells   [list $root]
+  set emptied {}
+  for {set leaf 0} {$leaf < $leaves} {incr leaf} {
+    set members [lmap entry [lrange $rows [expr {int(round($leaf * $share))}] \
+                               [expr {int(round(($leaf + 1) * $share)) - 1}]] { lindex $entry 0 }]
+    set net [odb::dbNet_create $block rx_clk${lane}_lane_input_$leaf]
+    lappend cells [new_clock_cell $branch_leaf_cell rx_clk${lane}_lane_input_leaf_$leaf \
+                     $trunk $net [centre_of $members]]
+    foreach inst $members {
+      set pin [$inst findITerm CLK]
+      lappend emptied [$pin getNet]
+      $pin disconnect
+      $pin connect $net
+    }
+  }
+  remove_bare_buffers [lsort -unique $emptied]
+  return $cells
+}
+
+# Latest register of the lane and earliest of its branch, at SS without derates
+proc branch_skew {lane registers} {
+  set latest 0.0
+  foreach pin [all_registers -clock [get_clocks rx_clk$lane] -clock_pins] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  set earliest $latest
+  foreach inst $registers {
+    set earliest [expr {min($earliest, [get_property [get_pins "[plain_name $inst]/CLK"] arrival_max_rise])}]
+  }
+  expr {$latest - $earliest}
+}
+
+set branch_cells {}
+set lane_registers {}
+foreach lane {0 1 2 3} {
+  dict set lane_registers $lane [lane_input_registers $lane]
+  lappend branch_cells {*}[build_lane_branch $lane [dict get $lane_registers $lane]]
+}
+detailed_placement
+estimate_parasitics -placement
+unset_timing_derate
+
+foreach lane {0 1 2 3} {
+  set registers [dict get $lane_registers $lane]
+  set root      [$block findInst rx_clk${lane}_lane_input_root]
+  set sizes     $branch_root_sizes
+  set stages    0
+  while {[set skew [branch_skew $lane $registers]] > $branch_skew && $stages < 3} {
+    if {[llength $sizes]} {
+      set sizes [lassign $sizes size]
+      $root swapMaster [[ord::get_db] findMaster $size]
+    } else {
+      incr stages
+      set net   [odb::dbNet_create $block rx_clk${lane}_lane_input_stage_$stages]
+      set input [[$root findITerm A] getNet]
+      [$root findITerm A] disconnect
+      [$root findITerm A] connect $net
+      $root swapMaster [[ord::get_db] findMaster $branch_root_cell]
+      lappend branch_cells [new_clock_cell $branch_root_cell rx_clk${lane}_lane_input_stage_$stages \
+                              $input $net [centre_of $registers]]
+      set sizes $branch_root_sizes
+      detailed_placement
+    }
+    estimate_parasitics -placement
+  }
+  puts [format "lane input branch rx_clk%d: %d registers, root %s, %d added stages, %.1f ps before the latest register" \
+          $lane [llength $registers] [[$root getMaster] getName] $stages $skew]
+}
+set_dont_touch [get_cells [lmap inst $branch_cells { plain_name $inst }]]
 
 # -----------------------------------------------------------------------------
 # Port budgets

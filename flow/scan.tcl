@@ -40,16 +40,80 @@ proc stage_key {inst stage} {
   return ""
 }
 
+# Registers that take lane N's word from its ports through buffers, and the
+# registers that copy them through buffers and inverters alone
+proc lane_input_registers {lane} {
+  set block [ord::get_db_block]
+  set found {}
+  set nets {}
+  foreach port [$block getBTerms] {
+    if {[string match "rx_data$lane\\\[*" [$port getName]]} {
+      lappend nets [$port getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB|INV)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D" && ![dict exists $found [$inst getName]]} {
+        dict set found [$inst getName] $inst
+        if {[[$inst findITerm QN] getNet] ne "NULL"} {
+          lappend nets [[$inst findITerm QN] getNet]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Flops of one block, nearest neighbour first from the given one
+proc block_order {members first} {
+  set order [list $first]
+  set rest  [lsearch -all -inline -not -exact $members $first]
+  lassign [$first getLocation] x y
+  while {[llength $rest]} {
+    set best {}
+    foreach inst $rest {
+      lassign [$inst getLocation] u v
+      set distance [expr {abs($u - $x) + abs($v - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    lappend order $best
+    set rest [lsearch -all -inline -not -exact $rest $best]
+    lassign [$best getLocation] x y
+  }
+  return $order
+}
+
 # Nearest neighbour first, from the flop nearest the chain's start, over a
 # grid of bins. Each synchronizer second stage is taken right behind its
 # first stage, so that a first stage only ever feeds its own second stage and
-# no chain ends on one.
-proc scan_order {flops second_stages_name start bin} {
+# no chain ends on one. The flops of a block are taken together, once the
+# chain reaches the first of them.
+proc scan_order {flops second_stages_name start bin {blocks {}}} {
   upvar $second_stages_name second_stages
   set bins {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
     dict lappend bins [list [expr {$x / $bin}] [expr {$y / $bin}]] $inst
+  }
+  set block_of {}
+  foreach members $blocks {
+    set members [lmap inst $members { expr {$inst in $flops ? $inst : [continue]} }]
+    foreach inst $members {
+      dict set block_of [$inst getName] $members
+    }
   }
   set order {}
   lassign $start x y
@@ -76,20 +140,28 @@ proc scan_order {flops second_stages_name start bin} {
         }
       }
     }
-    set members [dict get $bins $best_bin]
-    set members [lreplace $members [lsearch -exact $members $best] [lsearch -exact $members $best]]
-    if {[llength $members]} {
-      dict set bins $best_bin $members
-    } else {
-      dict unset bins $best_bin
+    set taken [list $best]
+    if {[dict exists $block_of [$best getName]]} {
+      set taken [block_order [dict get $block_of [$best getName]] $best]
     }
-    incr left -1
-    lappend order $best
-    set last $best
-    set key [stage_key $best stage1]
+    foreach inst $taken {
+      lassign [$inst getLocation] u v
+      set key     [list [expr {$u / $bin}] [expr {$v / $bin}]]
+      set members [dict get $bins $key]
+      set members [lreplace $members [lsearch -exact $members $inst] [lsearch -exact $members $inst]]
+      if {[llength $members]} {
+        dict set bins $key $members
+      } else {
+        dict unset bins $key
+      }
+    }
+    incr left -[llength $taken]
+    lappend order {*}$taken
+    set last [lindex $taken end]
+    set key [stage_key $last stage1]
     if {$key ne ""} {
       if {![dict exists $second_stages $key]} {
-        error "scan: no second stage beside [plain_name $best]"
+        error "scan: no second stage beside [plain_name $last]"
       }
       set last [dict get $second_stages $key]
       lappend order $last
@@ -152,6 +224,14 @@ proc stitch_scan_chains {chain_clocks gate_master bin} {
     }
     set flops  [lmap entry [lsort -integer -index 0 $flops] { lindex $entry 1 }]
     set chains [lsearch -all -exact $chain_clocks $clock]
+
+    # The lane input registers run on an early branch of their lane clock
+    # (6_cts.tcl), so they stay together and only two links cross between the
+    # branch and the tree.
+    set blocks {}
+    if {[regexp {^rx_clk(\d)$} $clock -> lane]} {
+      set blocks [list [lane_input_registers $lane]]
+    }
     set share  [expr {double([llength $flops]) / [llength $chains]}]
     set start  0
     foreach chain $chains {
@@ -159,7 +239,7 @@ proc stitch_scan_chains {chain_clocks gate_master bin} {
       set port  [$block findBTerm "scan_in\[$chain\]"]
       set pin   [$port getBBox]
       set order [scan_order [lrange $flops $start [expr {$end - 1}]] second_stages \
-                   [list [$pin xMin] [$pin yMin]] $bin]
+                   [list [$pin xMin] [$pin yMin]] $bin $blocks]
       set start $end
 
       set net [$port getNet]
