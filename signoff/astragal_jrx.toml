@@ -43,6 +43,13 @@ stage  = "layout"
 reason = "flops become scan flops after the floorplan and chains are stitched after global placement"
 
 # -----------------------------------------------------------------------------
+# Pin timing
+# -----------------------------------------------------------------------------
+[[timing.offset]]
+name   = ["g_lane[*].u_lane_rx.raw*"]
+reason = "the lane input registers and their two copies run on an early branch of rx_clkN, about 45 to 55 ps before the rest of the lane at SS, because rx_data is timed from the rx_clk edge at the pin and every picosecond of latency there is padded on 80 inputs"
+
+# -----------------------------------------------------------------------------
 # Clock-domain crossings
 # -----------------------------------------------------------------------------
 # Reset pins
