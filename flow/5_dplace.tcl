@@ -29,6 +29,42 @@ estimate_parasitics -placement
 repair_design
 
 # -----------------------------------------------------------------------------
+# Tie cells
+# -----------------------------------------------------------------------------
+# Repair gives every constant pin a tie cell of its own, 256 of them on the
+# write masks of the elastic buffer macros. The constant pins of one
+# instance share one tie cell instead.
+set block   [ord::get_db_block]
+set shared  [dict create]
+set removed 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match TIE* [$master getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1} continue
+  set load [lindex $loads 0]
+  set key  [list [$master getName] [[$load getInst] getName]]
+  if {![dict exists $shared $key]} {
+    dict set shared $key $net
+    continue
+  }
+  $load disconnect
+  $load connect [dict get $shared $key]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+}
+# Later repairs would split the shared nets again
+set_dont_touch [lmap net [dict values $shared] { get_nets -quiet [$net getName] }]
+puts "ties: $removed tie cells shared with another pin of the same instance"
+
+# -----------------------------------------------------------------------------
 # Detailed placement
 # -----------------------------------------------------------------------------
 detailed_placement
