@@ -454,6 +454,7 @@ def main():
 
     def wire(match):
         width, net = match.groups()
+        net = net.strip()
         if width is None and (net in declared or net not in connected):
             return ""
         declared.add(net)
