@@ -344,6 +344,20 @@ case-cell-classes:
 	  && echo "case cell_classes_truncated: caught" \
 	  || { echo "case cell_classes_truncated: not as expected, see $(CLASS_CASES)/cell_classes_truncated.out"; exit 1; }
 
+# -----------------------------------------------------------------------------
+# Earlier releases
+# -----------------------------------------------------------------------------
+# RELEASE=1.0 or 1.1 builds that release's commit in build/releases/RELEASE
+# with its own make targets and compares the views with those it committed.
+# EARLIER names build folders of earlier builds of the same commit, whose
+# GDS, netlists, DEF and SPEF are then compared too.
+EARLIER        ?=
+
+.PHONY: release-build
+
+release-build:
+	@scripts/build_release.sh --threads $(THREADS) $(addprefix --earlier ,$(EARLIER)) $(RELEASE)
+
 # Each step runs even after another fails, so that one landing shows every
 # fault. Steps that need the placed design are not run without it.
 CI_STEPS       := functional unit synth place check-placed equiv early check-floorplan
