@@ -127,8 +127,9 @@ while IFS='=' read -r built committed; do
   else
     diff_file=$root/diff_$(echo "$built" | tr '/' '_').txt
     diff "$committed_file" "$built_file" > "$diff_file" || true
-    changed=$(grep -c '^[<>]' "$diff_file" || true)
-    record FAIL "$built" "$committed" "$changed lines differ, first hunk $(grep -m1 -E '^[0-9]' "$diff_file"), see $diff_file"
+    committed_lines=$(grep -c '^<' "$diff_file" || true)
+    built_lines=$(grep -c '^>' "$diff_file" || true)
+    record FAIL "$built" "$committed" "$committed_lines committed and $built_lines built lines differ, first hunk $(grep -m1 -E '^[0-9]' "$diff_file"), see $diff_file"
   fi
 done <<< "$views"
 
