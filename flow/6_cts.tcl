@@ -72,41 +72,9 @@ detailed_placement
 clock_tree_synthesis \
   -root_buf $clock_root_cell \
   -buf_list $clock_tree_cells \
-  -max_skew $clock_max_skew \
-  {*}[expr {$clock_may_skew > 0 ? [list -may_skew $clock_may_skew] : {}}] \
+  -max_skew 40 \
   -apply_ndr half
 set_dont_touch $clock_roots
-
-# -----------------------------------------------------------------------------
-# Macro clock pins
-# -----------------------------------------------------------------------------
-# The macros need about 50 ps of hold at their inputs, which the registers
-# beside them on the same leaf meet only through hold cells. Each macro clock
-# pin moves up the tree by macro_clock_lift buffers, to the net that feeds its
-# leaf buffer, so the macro is clocked that much earlier, within the skew
-# target.
-set macros  [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
-set lifted 0
-foreach inst $macros {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
-    for {set level 0} {$level < $macro_clock_lift} {incr level} {
-      set net    [$iterm getNet]
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || [[$driver getInst] getName] in [lmap port $clock_ports { string cat $port _root }]} break
-      if {![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-      set feed [[[$driver getInst] findITerm A] getNet]
-      $iterm disconnect
-      $iterm connect $feed
-      incr lifted
-      if {[llength [$net getITerms]] == 1} {
-        odb::dbInst_destroy [$driver getInst]
-        odb::dbNet_destroy $net
-      }
-    }
-  }
-}
-puts "clock tree: $lifted macro clock pin moves, $macro_clock_lift levels at most"
 
 # -----------------------------------------------------------------------------
 # Lane input branches

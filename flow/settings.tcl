@@ -158,14 +158,3 @@ set scan_chains {
 }
 set scan_bin                  5.000
 set scan_out_gate           AND2x2_ASAP7_75t_R
-
-# -----------------------------------------------------------------------------
-# Clock trees
-# -----------------------------------------------------------------------------
-# Skew the tree builder may spend on purpose where it saves hold cells, and
-# its whole skew limit, within the 80 ps target
-set clock_max_skew           40
-set clock_may_skew            0
-
-# Tree levels by which each macro clock pin is moved up towards the root
-set macro_clock_lift          0
