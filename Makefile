@@ -274,6 +274,63 @@ signoff:
 	 $(MAKE) --no-print-directory worst-paths 2>&1 | tee $(RELEASE)/worst_paths.log || status=1; \
 	 exit $$status
 
+# -----------------------------------------------------------------------------
+# DRC windows of the whole die
+# -----------------------------------------------------------------------------
+# Sign-off's drc checks a draw of the die's 288 windows, and the whole run
+# above takes the default draw. These seeds draw the rest. Each runs the drc
+# check alone in a folder of its own, outside make signoff.
+#
+# The draw follows the layout as well as the seed, so a seed list chosen on
+# one layout can leave windows of another unchecked, and drc-windows fails
+# until the list is extended. The list below was chosen on release 1.0's
+# layout, and 40 of its windows were drawn by no seed up to 42. Every seed
+# starts at once with DRC_JOBS cores, so a long list can be run in parts and
+# then listed whole for drc-windows.
+DRC            := $(BUILD)/drc
+DRC_SEEDS      ?= 1 2 3 6 7 12 13 17 19 21 22 23 24 25 27 29 30 31 33 34 35 39 41 42
+DRC_JOBS       ?= 2
+DRC_SIGNOFF    := $(BUILD)/signoff/astragal_jrx
+DRC_CASE       := tests/cases/drc_windows
+
+.PHONY: drc-seeds drc-windows drc-windows-case
+
+drc-seeds:
+	@test -s $(FINAL_GDS) || { echo "drc-seeds: no $(FINAL_GDS)"; exit 1; }
+	@mkdir -p $(DRC)
+	@pids=""; \
+	 for seed in $(DRC_SEEDS); do \
+	   signoff run $(CONFIG) --only drc --seed $$seed -j $(DRC_JOBS) --out $(DRC)/seed$$seed \
+	     > $(DRC)/seed$$seed.log 2>&1 & pids="$$pids $$!"; \
+	 done; \
+	 status=0; \
+	 for pid in $$pids; do wait $$pid || status=1; done; \
+	 for seed in $(DRC_SEEDS); do echo "seed $$seed: $$(tail -n 1 $(DRC)/seed$$seed.log)"; done; \
+	 exit $$status
+
+drc-windows:
+	@mkdir -p $(DRC)
+	@$(PYTHON_EXE) scripts/drc_windows.py --die --def $(FLOW)/final.def --gds $(FINAL_GDS) \
+	  --runs sign-off=$(DRC_SIGNOFF) $(foreach seed,$(DRC_SEEDS),seed-$(seed)=$(DRC)/seed$(seed)) \
+	  --rst $(DRC)/windows.rst
+
+# A finished run that checked two windows and a run that never ended must
+# fail the whole die, while a cell in one of those two windows passes
+drc-windows-case:
+	@mkdir -p $(DRC)
+	@! $(PYTHON_EXE) scripts/drc_windows.py --die --def $(DRC_CASE)/die.def --gds $(DRC_CASE)/layout.gds \
+	   --runs partial=$(DRC_CASE)/partial unfinished=$(DRC_CASE)/unfinished > $(DRC)/case_die.out \
+	  || { echo "case drc_windows die: not caught, see $(DRC)/case_die.out"; exit 1; }
+	@grep -q "^DRC WINDOWS: FAIL (2 of 288 windows checked, 1 of 2 runs usable)" $(DRC)/case_die.out \
+	  && grep -q "^FAIL  unfinished: .* holds no report.json" $(DRC)/case_die.out \
+	  && echo "case drc_windows die: caught" \
+	  || { echo "case drc_windows die: not as expected, see $(DRC)/case_die.out"; exit 1; }
+	@$(PYTHON_EXE) scripts/drc_windows.py --cells $(DRC_CASE)/cells.txt --lef $(filter %_R_1x_220121a.lef,$(KIT_LEFS)) \
+	   --def $(DRC_CASE)/die.def --gds $(DRC_CASE)/layout.gds --runs partial=$(DRC_CASE)/partial > $(DRC)/case_cells.out \
+	  && grep -q "^DRC WINDOWS: PASS (1 of 1 windows checked" $(DRC)/case_cells.out \
+	  && echo "case drc_windows cells: passed" \
+	  || { echo "case drc_windows cells: did not pass, see $(DRC)/case_cells.out"; exit 1; }
+
 # Each step runs even after another fails, so that one landing shows every
 # fault. Steps that need the placed design are not run without it.
 CI_STEPS       := functional unit synth place check-placed equiv early check-floorplan
