@@ -42,7 +42,25 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10 -few_cells
+
 repair_timing -hold -hold_margin 15
+
+# A scan input is timed from the mean clock arrival at the port registers and
+# lands on the SI pin of its chain's first flop, so its hold slack follows
+# where that flop sits in the tree. Extraction took these paths about 7 ps
+# further than others below the repair's margin, so the sixteen of them get a
+# delay cell wherever the estimate leaves less than scan_in_hold_margin.
+set padded 0
+foreach port [get_ports scan_in*] {
+  set path [lindex [find_timing_paths -from $port -path_delay min -group_path_count 1] 0]
+  if {$path eq "" || [get_property $path slack] >= $scan_in_hold_margin} continue
+  set name [string map {[ _ ] ""} [get_name $port]]
+  insert_buffer -load_pins [list [get_property $path endpoint]] -buffer_cell $scan_in_hold_cell \
+    -buffer_name ${name}_hold -net_name ${name}_hold
+  incr padded
+}
+puts "scan inputs: $padded of [llength [get_ports scan_in*]] given a delay cell for hold"
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/7_grt_congestion.rpt
 check_placement -verbose

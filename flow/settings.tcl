@@ -158,3 +158,8 @@ set scan_chains {
 }
 set scan_bin                  5.000
 set scan_out_gate           AND2x2_ASAP7_75t_R
+
+# Hold margin of the scan input paths at global route, and the delay cell
+# that pads them
+set scan_in_hold_margin      25.0
+set scan_in_hold_cell       HB1xp67_ASAP7_75t_R
