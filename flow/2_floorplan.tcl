@@ -119,36 +119,41 @@ puts [format "register file region: %.1f x %.1f um for %.0f um2 of registers" $w
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
-proc port_names {ports} {
-  lmap port $ports { get_name $port }
+# Release 1.0 placed the lanes on the west edge, each in its own slice with its
+# clock in the middle, the streams on the east edge, the AHB pins and hclk at
+# the north centre, and core_clk with the resets and scan at the south centre.
+# Those places are frozen in the block's abstract, which every release shares
+# with the chip, so each pin is put back exactly where the abstract has it.
+set abstract $root/views/$design.lef
+set frozen   [dict create]
+set stream   [open $abstract]
+set pin      ""
+while {[gets $stream line] >= 0} {
+  if {[regexp {^  PIN (\S+)$} $line -> pin]} {
+    set layer ""
+  } elseif {[regexp {^  END (\S+)$} $line -> name] && $name eq $pin} {
+    set pin ""
+  } elseif {$pin ne "" && [regexp {^ +LAYER (\S+) ;} $line -> found]} {
+    set layer $found
+  } elseif {$pin ne "" && [regexp {^ +RECT +(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+    dict lappend frozen $pin [list $layer $x0 $y0 $x1 $y1]
+  }
 }
+close $stream
 
-# lanes on the west edge, each in its own slice with its clock in the middle
-foreach lane {0 1 2 3} {
-  set slice_top    [expr {$core_top - $lane * $slice_height}]
-  set slice_bottom [expr {$slice_top - $slice_height}]
-  set middle       [expr {($slice_top + $slice_bottom) / 2}]
-  place_pin -pin_name rx_clk$lane -layer $pin_layer_hor -location [list 0 $middle] -force_to_die_boundary
-  set_io_pin_constraint -region left:[expr {$slice_bottom + 1}]-[expr {$slice_top - 1}] \
-    -pin_names [concat rx_rst${lane}_n [port_names [get_ports rx_data$lane*]]]
+set placed 0
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {[[$port getNet] getSigType] in {POWER GROUND}} continue
+  if {![dict exists $frozen $name] || [llength [dict get $frozen $name]] != 1} {
+    error "pin $name has no single shape in $abstract"
+  }
+  lassign [lindex [dict get $frozen $name] 0] layer x0 y0 x1 y1
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  incr placed
 }
-
-# streams on the east edge
-set_io_pin_constraint -region right:* \
-  -pin_names [port_names [get_ports {smp_* evt_*}]]
-
-# AHB and interrupt at the north centre, hclk in their middle
-set centre [expr {$die_right / 2}]
-place_pin -pin_name hclk -layer $pin_layer_ver -location [list $centre $die_top] -force_to_die_boundary
-set_io_pin_constraint -region top:[expr {$centre - $ahb_pin_span / 2}]-[expr {$centre + $ahb_pin_span / 2}] \
-  -pin_names [port_names [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready hreadyout hresp hrdata* irq}]]
-
-# core clock at the south centre, with resets and scan beside it
-place_pin -pin_name core_clk -layer $pin_layer_ver -location [list $centre 0] -force_to_die_boundary
-set_io_pin_constraint -region bottom:[expr {$centre - $south_pin_span / 2}]-[expr {$centre + $south_pin_span / 2}] \
-  -pin_names [port_names [get_ports {core_rst_n scan_en test_mode scan_in* scan_out*}]]
-
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver
+puts "pins: $placed placed as in $abstract"
 
 # -----------------------------------------------------------------------------
 # Taps and keep-outs
