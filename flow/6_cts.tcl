@@ -195,7 +195,7 @@ foreach lane {0 1 2 3} {
       $root swapMaster [[ord::get_db] findMaster $size]
     } else {
       incr stages
-      set net   [odb::dbNet_create $block rx_clk${lane}_lane_input_stage_$stages]
+      set net   [odb::dbNet_create $block rx_clk${lane}_lane_input_feed_$stages]
       set input [[$root findITerm A] getNet]
       [$root findITerm A] disconnect
       [$root findITerm A] connect $net
