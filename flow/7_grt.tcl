@@ -43,6 +43,37 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10 -few_cells
 
+# -----------------------------------------------------------------------------
+# Threshold voltage recovery
+# -----------------------------------------------------------------------------
+# Timing-driven placement and repair take LVT and SLVT cells wherever a path
+# gains, also far from the critical ones. Each such cell off the clock network
+# whose worst setup slack is at least vt_recover_from goes back to RVT, and
+# back again if that leaves it under vt_recover_keep. The sizes match, so
+# nothing moves.
+set db       [ord::get_db]
+set block    [ord::get_db_block]
+set returned 0
+foreach flavour {SL L} {
+  foreach cell [get_cells -filter "ref_name =~ *_ASAP7_75t_$flavour"] {
+    set inst [$block findInst [get_full_name $cell]]
+    set out  [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || $out eq "" || [llength [get_property $out clocks]]} continue
+    set slack [get_property $out slack_max]
+    if {![string is double -strict $slack] || $slack < $vt_recover_from} continue
+    set master [[$inst getMaster] getName]
+    set rvt    [$db findMaster [regsub {_ASAP7_75t_S?L$} $master _ASAP7_75t_R]]
+    if {$rvt eq "NULL"} continue
+    $inst swapMaster $rvt
+    if {[get_property $out slack_max] < $vt_recover_keep} {
+      $inst swapMaster [$db findMaster $master]
+    } else {
+      incr returned
+    }
+  }
+}
+puts "threshold voltage: $returned cells returned to RVT"
+
 repair_timing -hold -hold_margin 15
 
 # A scan input is timed from the mean clock arrival at the port registers and

@@ -159,6 +159,11 @@ set scan_chains {
 set scan_bin                  5.000
 set scan_out_gate           AND2x2_ASAP7_75t_R
 
+# Setup slack at global route from which an LVT or SLVT cell is tried at RVT,
+# and the slack that it must keep there
+set vt_recover_from         100.0
+set vt_recover_keep          60.0
+
 # Hold margin of the scan input paths at global route, and the delay cell
 # that pads them
 set scan_in_hold_margin      25.0
