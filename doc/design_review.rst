@@ -334,7 +334,7 @@ finding whose fix they undo.
      - sign-off crossings, in the release run only
    * - A8
      - ilas_mark_word
-     - bench run test=gearbox of release 1.1, planted by the ECO's configuration in the patched copy
+     - bench run test=gearbox, planted in rtl/jrx_gearbox.sv since release 1.2 (in the ECO's patched copy for release 1.1)
 
 No top-level bench run catches request_path_short. With the request path no
 longer than the reset-level path, test=toggles still passes, so the same patch
@@ -388,3 +388,52 @@ findings, their fixes and what covers each are listed below.
      - The lock check was expected to fail on an ECO configuration of another name that includes the block's locked limits.
      - None needed. Such a configuration passes the lock check, and its reports go to a folder of its own name.
      - sign-off lock of signoff/astragal_jrx_eco.toml in CI and in R14
+
+8 Review of the Release 1.2 Recovery
+====================================
+
+The plan of release 1.2 (register polarity against the QN-only scan flops
+and the lane input hold padding, at the same outline and pins) was reviewed
+from the requirements, the plan and the released files, with cases worked
+through it. Three suspicions found no fault: an early clock on the lane
+capture registers stays inside sign-off's limit for registers on port paths,
+complementing a register removes a gate beside a crossing rather than adding
+one, and the locked pending row ``*`` waives nothing. The floorplan check's
+utilization floor would have failed a smaller netlist in the frozen outline,
+so the check now holds the frozen die and keeps only the ceiling. The
+findings, their fixes and what covers each are listed below.
+
+.. list-table:: Release 1.2 review
+   :header-rows: 1
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - A complemented register that keeps its instance name is paired with the RTL register as not inverted, and if files.synth already held the complements, equiv would never judge the step.
+     - A complemented register takes a new instance name (cpl\_ before its own) and its QN net the RTL register's name, files.synth stays the netlist before the step, and the step was judged on the whole netlist before layout. The proof paired complemented registers with a reset only, so the step is limited to those.
+     - R16 (three naming trials, equiv and crossings on the linked netlist), sign-off equiv and rtl in R18 and R19
+   * - P2
+     - high
+     - Goals of 63,000 cells and 9,500 um2 needed more inverters gone than the released cell set's twins can absorb, and shorter paths bring hold cells back.
+     - Goals of at most 65,000 placed cells and 9,800 um2 and power below release 1.1's, xp cells still barred, and hold cells counted over the whole design before and after.
+     - sign-off goals and the table by cell class in R19
+   * - P3
+     - medium
+     - The lock now holds the release 1.1 testbench, so make signoff at d58e10e or 8cdae2d fails its lock check.
+     - Releases 1.0 and 1.1 are rebuilt from their commits for their GDS and views and compared with the recorded ones. Their sign-off rests on R11, R12 and R14.
+     - make release-build (R17)
+   * - P4
+     - medium
+     - The SDC views take each mean-arrival port budget from a reference register that 1.0's trees placed at the mean, so new trees change the built SDC and the rebuilt check fails on the committed one.
+     - The SDC and Liberty views are rebuilt from the 1.2 layout and committed, and the integration notes name the new reference registers.
+     - sign-off rebuilt in R19
+   * - P5
+     - medium
+     - Folding eco/ leaves make targets without patches, a case that needs the 1.0 RTL, and a planted fault that patches build/eco/src.
+     - The fold retires the ECO's targets, configuration and CI steps, and the fault ilas_mark_word patches rtl/jrx_gearbox.sv in the block's configuration.
+     - CI, sign-off faults in R19 and at the release bars (R20)
+
