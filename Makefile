@@ -56,8 +56,9 @@ include tools/backend.mk
         check-placed check-floorplan ci ci-% clean FORCE
 
 help:
-	@echo "targets: unit bench sweep model synth floorplan place layout equiv early signoff"
-	@echo "         gds handoff picture check-placed check-floorplan worst-paths ci clean"
+	@echo "targets: unit bench sweep model synth polarity polarity-check floorplan place layout equiv"
+	@echo "         early signoff gds handoff views picture check-placed check-floorplan checks"
+	@echo "         worst-paths cell-classes release-build drc-seeds drc-windows ci clean"
 	@echo "settings: TRIGGER_STAGES=$(TRIGGER_STAGES) THREADS=$(THREADS) SEED=$(SEED)"
 
 # -----------------------------------------------------------------------------
