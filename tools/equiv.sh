@@ -1,6 +1,6 @@
 #!/bin/bash
 # =============================================================================
-# equiv.sh : eqcheck proof of a layout netlist against the RTL
+# equiv.sh : eqcheck proof of a netlist against the RTL or a netlist
 # =============================================================================
 
 set -euo pipefail
@@ -9,6 +9,12 @@ netlist=$1
 out=$2
 shift 2
 top=astragal_jrx
+
+# With JRX_GOLDEN set, the golden is that netlist (the register polarity
+# step's) and registers are paired one to one, because layout keeps the
+# instance of every register. Otherwise the golden is written from the RTL
+# and registers are matched freely.
+golden=${JRX_GOLDEN:-}
 
 # eqcheck refuses a path through a symbolic link (build/ is one) and inputs in
 # its working folder, so it runs in the real folder with its inputs below it.
@@ -27,15 +33,16 @@ for source in "$@"; do
 done
 
 # -----------------------------------------------------------------------------
-# Reference and netlist without the scan outputs
+# Reference and netlists without the scan outputs
 # -----------------------------------------------------------------------------
 gatesyn ref --top "$top" -G TRIGGER_STAGES="$TRIGGER_STAGES" "${libs[@]}" \
   --remove-port scan_out --findings "$work/in/findings.txt" \
   -o "$work/in/ref.v" "${sources[@]}" > "$work/ref.log" 2>&1
 
 # The chains are stitched to scan_out in the layout and the RTL ties it low, so
-# the output becomes an inner wire of the netlist's copy.
-python3 - "$netlist" "$work/in/net.v" <<'EOF'
+# the output becomes an inner wire of each netlist's copy.
+without_scan_out() {
+  python3 - "$1" "$2" <<'EOF'
 import re
 import sys
 
@@ -47,8 +54,14 @@ if header == text[:header_end] or body == text[header_end:]:
     sys.exit("equiv.sh: scan_out not found in the netlist")
 open(sys.argv[2], "w").write(header + body)
 EOF
+}
 
-cp -r "$JRX_STAGES" "$work/in/stages"
+without_scan_out "$netlist" "$work/in/net.v"
+if [ -n "$golden" ]; then
+  without_scan_out "$(realpath "$golden")" "$work/in/golden.v"
+else
+  cp -r "$JRX_STAGES" "$work/in/stages"
+fi
 
 # -----------------------------------------------------------------------------
 # Job
@@ -68,7 +81,27 @@ quoted() {
   echo "[$list]"
 }
 
-cat > "$work/job.yaml" <<EOF
+if [ -n "$golden" ]; then
+  claim="registers paired with $golden"
+  cat > "$work/job.yaml" <<EOF
+input_paths:
+  - ['in/golden.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: $(quoted $JRX_LIBS)
+registers: paired
+clock: $(quoted $JRX_CLOCKS)
+control_rule: off
+constants: {scan_en: 0}
+ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']
+report_json: 'report.json'
+budget_wall_s: 1800
+threads: $JRX_THREADS
+EOF
+else
+  claim="$golden_x x in the RTL"
+  cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
@@ -87,6 +120,7 @@ report_json: 'report.json'
 budget_wall_s: 1800
 threads: $JRX_THREADS
 EOF
+fi
 
 # -----------------------------------------------------------------------------
 # Proof
@@ -98,4 +132,4 @@ if [ "$status" -ne 0 ]; then
   echo "equivalence: FAIL (exit $status, log $out/eqcheck.log)"
   exit 1
 fi
-echo "equivalence: PASS ($golden_x x in the RTL)"
+echo "equivalence: PASS ($claim)"

@@ -78,6 +78,13 @@ JRX_STAGES=$(CURDIR)/$(SYNTH)/stages JRX_LIBS="$(SYNTH_LIBS)" JRX_CLOCKS="$(CLOC
   tools/equiv.sh $(1) $(2) $(RTL_FILES)
 endef
 
+# $(call prove_against,NETLIST,GOLDEN_NETLIST,OUT_DIR)
+define prove_against
+JRX_GOLDEN=$(CURDIR)/$(2) JRX_ROOT=$(CURDIR) JRX_THREADS=$(THREADS) TRIGGER_STAGES=$(TRIGGER_STAGES) \
+JRX_LIBS="$(SYNTH_LIBS)" JRX_CLOCKS="$(CLOCKS)" \
+  tools/equiv.sh $(1) $(3) $(RTL_FILES)
+endef
+
 # The tool's own name for the target
 .PHONY: eqcheck
 eqcheck: equiv
