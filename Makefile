@@ -276,8 +276,13 @@ $(EQUIV)/$(EQUIV_STAGE).v: $(FLOW)/$(EQUIV_STAGE).odb
 	@mkdir -p $(EQUIV)
 	@$(call netlist_from_layout,$(EQUIV_STAGE),$@)
 
-equiv: $(EQUIV)/$(EQUIV_STAGE).v $(NETLIST)
-	@$(call prove_equal,$<,$(EQUIV)/$(EQUIV_STAGE))
+# The proof goes in two steps: the register polarity step's netlist against
+# the RTL, with registers matched freely, and the layout netlist against that
+# netlist register by register. Matched freely against the RTL in one step,
+# the placed netlist with its complemented registers gave no answer (R19).
+equiv: $(EQUIV)/$(EQUIV_STAGE).v $(NETLIST) $(LAYOUT_NETLIST)
+	@$(call prove_equal,$(LAYOUT_NETLIST),$(EQUIV)/polarity)
+	@$(call prove_against,$<,$(LAYOUT_NETLIST),$(EQUIV)/$(EQUIV_STAGE))
 
 # -----------------------------------------------------------------------------
 # Sign-off
