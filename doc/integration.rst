@@ -17,14 +17,15 @@ copies. Its function, ports and registers are specified in the Astragal-JRX
 Lane Engine: Specification and Interface documents. These notes give what the
 chip needs around it.
 
-The released layout (release 1.0) was built by ``make signoff`` from a clean
-checkout of commit d58e10e (run record R11). The whole sign-off of that run
-ended in SIGNOFF PASS, the release bars were run on the same layout (R12), and
-the project checks passed. The layout is byte for byte that of the earlier
-clean run R9 (commit 4b0d6eb). The placed-cell target is still open
-(section 10). Each figure below names the run that it comes from, and a
-figure that rests on the macros' typical-only views is an estimate
-(section 7).
+The released layout (release 1.2) was built by ``make signoff`` from a fresh
+clone of commit 650f3a2 (run record R19). Its whole sign-off passed every
+check but the goals, which failed only on release 1.2's own goals of placed
+cells and cell area that the pending list holds, so the verdict is SIGNOFF
+OPEN. The release bars were run on the same layout (R20), and the project
+checks passed. The outline, the pins, the pin order and the macro places are
+those of releases 1.0 and 1.1, so release 1.2 drops into the same place in
+the chip. Each figure below names the run that it comes from, and a figure
+that rests on the macros' typical-only views is an estimate (section 7).
 
 2 Views Handed Off
 ==================
@@ -33,9 +34,10 @@ The views that chip integration reads are listed below. Those that the
 requirements allow in the repository are committed in views/. The netlist, the
 parasitics and the GDS are built by ``make handoff`` into build/handoff/ and are
 not committed, because the requirements keep netlists, SPEF and GDS out of the
-repository. All views come from the routed layout of R11. The whole sign-off
-rebuilds the committed views and compares them with their copies, and in R11
-all five were equal.
+repository. All views come from the routed layout of R19. The whole sign-off
+rebuilds the committed views and compares them with their copies, and in R19
+all five were equal. The abstract is the same file as in releases 1.0 and
+1.1.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -78,28 +80,15 @@ The committed constraints and timing views stand alone. The source constraints
 in constraints/ call the sign-off command's procedure for the mean clock arrival
 (section 4), so they need that command's SDC library to be read.
 
-Release 1.1 is an ECO on the same layout. Its pins, outline, abstract and mode
-constraints are those of release 1.0, and the ECO's sign-off compares a fresh
-build of each with the committed copy in views/. Its timing views differ and
-are committed in views/1.1, and its netlist, parasitics and GDS are built by
-``make eco-handoff`` into build/eco/handoff/. The release 1.1 views are listed
-below.
-
-.. list-table:: Hand-off views of release 1.1
-   :header-rows: 1
-
-   * - View
-     - File
-   * - Abstract, func and shift constraints
-     - views/astragal_jrx.lef, views/astragal_jrx_func.sdc, views/astragal_jrx_shift.sdc (unchanged)
-   * - Timing, SS and FF
-     - views/1.1/astragal_jrx_SS.lib, views/1.1/astragal_jrx_FF.lib
-   * - Netlist, parasitics, GDS
-     - build/eco/handoff/astragal_jrx.v, .spef and .gds
-
-The one change of function is the ILAS mark of the sample stream
-(``smp_tuser[5]``). At F = 3 with an odd K, release 1.0 also marks the set
-after the ILAS, and release 1.1 does not.
+The views of the earlier releases stay with their commits. Release 1.1 (commit
+8cdae2d), an ECO on the 1.0 layout, shares the abstract and the mode
+constraints of release 1.0 and has its own timing views in views/1.1. Release
+1.0's views are those of commit d58e10e. ``make release-build RELEASE=1.0`` or
+``RELEASE=1.1`` builds either again from its commit and compares the views
+(R17). Release 1.2 has the function of release 1.1, and its netlist carries
+128 registers that hold the complement of their RTL value (instance names
+with ``cpl_`` before the register's own, the QN net named after the register),
+which equivalence checks pair through their output nets.
 
 3 Clocks
 ========
@@ -129,7 +118,7 @@ corner of the die.
      - 1.0 ns
      - 10 ns
      - south edge, x = 117.47 um
-     - 5,722
+     - 5,723
    * - hclk
      - fabric clock
      - 4.0 ns
@@ -144,7 +133,7 @@ from nominal. core_clk must be faster than every lane clock and at least three
 times as fast as hclk. A lane clock slower than about 8 MHz needs a larger
 watchdog setting (Specification, section 6.7).
 
-The clock trees of the released layout are given below (R11). Skew and
+The clock trees of the released layout are given below (R19). Skew and
 insertion come from the project's clock check on the routed layout without
 derates, with insertion measured from the pin to the latest sink. The mean
 arrival is that of the registers on the clock's ports, as the sign-off clock
@@ -152,7 +141,7 @@ check reports it, and it is the reference of the port budgets in section 4.
 core_clk and each rx_clk must stay within 80 ps of skew and 350 ps of
 insertion. hclk has no such limit and is reported only.
 
-.. list-table:: Clock trees, R11 (ps)
+.. list-table:: Clock trees, R19 (ps)
    :header-rows: 1
 
    * - Clock
@@ -163,51 +152,57 @@ insertion. hclk has no such limit and is reported only.
      - Mean arrival SS
      - Mean arrival FF
    * - rx_clk0
-     - 12.1
-     - 8.0
-     - 123.6
-     - 74.4
-     - 119.5
-     - 72.0
+     - 59.7
+     - 39.5
+     - 143.3
+     - 86.1
+     - 126.3
+     - 74.9
    * - rx_clk1
-     - 14.3
-     - 9.2
-     - 122.6
-     - 74.1
-     - 115.7
-     - 70.3
+     - 53.4
+     - 37.0
+     - 137.7
+     - 84.5
+     - 119.9
+     - 72.9
    * - rx_clk2
-     - 13.1
-     - 8.0
-     - 121.3
-     - 73.6
-     - 115.5
-     - 70.4
+     - 53.1
+     - 34.7
+     - 135.5
+     - 80.8
+     - 118.5
+     - 70.6
    * - rx_clk3
-     - 14.9
-     - 10.6
-     - 146.1
-     - 88.6
-     - 142.1
-     - 85.5
+     - 52.6
+     - 34.2
+     - 137.7
+     - 82.1
+     - 121.4
+     - 72.0
    * - core_clk
-     - 23.8
-     - 17.1
-     - 208.5
-     - 128.7
-     - 197.6
-     - 121.1
+     - 23.2
+     - 16.6
+     - 207.7
+     - 128.1
+     - 196.0
+     - 120.8
    * - hclk
-     - 22.6
-     - 16.3
-     - 148.0
-     - 92.2
-     - 136.5
-     - 83.8
+     - 22.3
+     - 15.0
+     - 166.9
+     - 101.1
+     - 156.0
+     - 93.3
 
-The port registers of each clock lie within 6.6 ps of its mean arrival at SS in
-R11. That largest spread is on core_clk, whose limit is 50 ps. The core_clk
-figures include the macro clock pins and are therefore estimates.
+Each lane's skew is set by its input registers, which take the lane word and
+its two register copies (240 registers a lane) and run on a branch of their
+own from the clock port, about 50 ps earlier at SS than the lane's latest
+register (Specification, section 11.3). The sign-off configuration lists them
+as registers clocked apart for pin timing, so the clocks check does not hold
+these 960 registers to the mean arrival. The other port registers of each
+clock lie within 12.6 ps of its mean arrival at SS in R19, the largest on
+rx_clk0, whose limit is 100 ps. The core_clk figures include the macro clock
+pins and are therefore estimates.
 
 4 Port Budgets
 ==============
@@ -269,13 +264,47 @@ held at 0 by case analysis in func and at 1 in shift. In shift all ports are
 budgeted at 4 ns (40% of the 10 ns period) from the mean arrival of its clock,
 the lane inputs included.
 
+The committed constraint views (views/astragal_jrx_func.sdc and
+astragal_jrx_shift.sdc) give each mean-arrival budget as a delay from the clock
+pin of one reference register, which the clock trees of the release place at
+the clock's mean arrival. The trees of release 1.2 differ from those of
+releases 1.0 and 1.1, so the reference registers do too. They are listed
+below. The rx_clk references serve the scan ports of the lane chains only,
+since the lane data inputs count from the pin edge.
+
+.. list-table:: Reference registers of the port budgets, release 1.2
+   :header-rows: 1
+
+   * - Clock
+     - Reference register (clock pin)
+     - Release 1.0 and 1.1
+   * - core_clk
+     - ``u_capture.ram_wdata[140]$_DFFE_PP_``
+     - ``u_xbar.xb_data[149]$_SDFF_PP0_``
+   * - hclk
+     - ``u_ahb_regs.g_stage[0].g_kind[1].g_word[1].value[0]$_SDFF_PP0_``
+     - ``u_ahb_regs.g_xbar[1].g_part[0].select[0]$_SDFF_PP0_``
+   * - rx_clk0
+     - ``g_lane[0].u_lane_rx.comma_words[0]$_DFF_P_``
+     - ``g_lane[0].u_lane_rx.lock$_DFF_P_``
+   * - rx_clk1
+     - ``g_lane[1].u_lane_rx.offset[1]$_DFFE_PP_``
+     - ``g_lane[1].u_lane_rx.offset[4]$_DFFE_PP_``
+   * - rx_clk2
+     - ``g_lane[2].u_lane_rx.aligned[73]$_DFF_P_``
+     - ``g_lane[2].u_ebuf.flag_array[24][1]$_DFFE_PP_``
+   * - rx_clk3
+     - ``g_lane[3].u_lane_rx.aligned[0]$_DFF_P_``
+     - ``g_lane[3].u_ebuf.flag_array[10][4]$_DFFE_PP_``
+
 The adjacent PHY launches ``rx_dataN`` with the rx_clkN edge that it drives at
 the block's pin, one tree insertion before the lane's port registers see it.
 The constraints therefore take the launch from the ideal port clock and put the
 tree on the capture side only, in synthesis, layout and sign-off alike. Hold
-repair pads the lane inputs for this with 1,517 hold cells (Specification,
-section 12). In R11 the worst hold of the whole block is +11.4 ps at FF on
-``scan_in[5]``, and no lane input has less slack.
+repair pads the lane inputs for this with 794 hold cells, after the lane
+input registers were moved to an early clock branch (Specification, sections
+11.3 and 12). In R19 the worst hold of the whole block is +10.2 ps at FF, on a
+scan link from ``u_xbar.xb_data[37]``, and no lane input has less slack.
 
 The committed timing views give the block's requirements at its pins,
 counted from the clock edge at the pin, so they already contain the block's
@@ -369,9 +398,9 @@ The grid inside the block is given below.
 Static IR drop within the block must stay under 3% of 0.63 V (18.9 mV) per rail
 at SS, with 2.5 mW for each fakeram_256x64 and 1.2 mW for each
 fakeregfile_64x64 added to the workload's power. The drop was computed with
-ideal supplies on the M7 pins and is given below (R11).
+ideal supplies on the M7 pins and is given below (R19).
 
-.. list-table:: Static IR drop at SS, R11
+.. list-table:: Static IR drop at SS, R19
    :header-rows: 1
 
    * - Rail
@@ -379,11 +408,11 @@ ideal supplies on the M7 pins and is given below (R11).
      - Share of 0.63 V
      - Worst instance
    * - VDD
-     - 6.26 mV
-     - 0.99%
-     - clock buffer of core_clk at (219.40, 114.21) um
+     - 7.88 mV
+     - 1.25%
+     - clock leaf buffer of core_clk at (219.40, 115.83) um
    * - VSS
-     - 6.74 mV
+     - 6.73 mV
      - 1.07%
      - buffer macro of lane 3 at (75.84, 15.55) um
 
@@ -393,24 +422,24 @@ power behind these figures is given below. It comes from the workload run
 (``test=workload``, seed 1, 21.1 us) in func at SS, with activity from a
 simulation without cell delays, so glitch power is left out.
 
-.. list-table:: Power at SS, R11
+.. list-table:: Power at SS, R19
    :header-rows: 1
 
    * - Group
      - Power
    * - Clock network
-     - 3.26 mW
+     - 3.32 mW
    * - Registers
-     - 8.38 mW
+     - 8.36 mW
    * - Logic
-     - 7.40 mW
+     - 7.16 mW
    * - Macros (estimate)
      - 42.94 mW
    * - Total
-     - 61.97 mW
+     - 61.78 mW
 
 The internal, switching and leakage power that the Liberty views give add up
-to 47.17 mW, of which 1.20 mW is leakage. Sign-off adds the specification's
+to 46.98 mW, of which 1.19 mW is leakage. Sign-off adds the specification's
 fixed macro power of 2.5 mW for each 256x64 macro and 1.2 mW for each
 two-clock macro (14.80 mW), so the macro figure is an estimate.
 
@@ -436,9 +465,9 @@ replace them:
 The block has 16 scan chains. Each lies within one clock domain, so no lockup
 latches are needed. Their lengths and the polarity from ``scan_in`` to
 ``scan_out`` are given below, from the project's scan check on the routed
-netlist (R11).
+netlist (R19).
 
-.. list-table:: Scan chains, R11
+.. list-table:: Scan chains, R19
    :header-rows: 1
 
    * - Chain
@@ -451,27 +480,31 @@ netlist (R11).
      - non-inverting
    * - 4
      - core_clk
-     - 600
+     - 608
      - non-inverting
    * - 5
      - core_clk
-     - 584
-     - non-inverting
-   * - 6
-     - core_clk
-     - 567
+     - 577
      - inverting
-   * - 7 to 10
+   * - 6, 7
      - core_clk
      - 566 each
      - non-inverting
-   * - 11
+   * - 8
      - core_clk
      - 567
      - inverting
-   * - 12, 13
+   * - 9 to 11
      - core_clk
      - 566 each
+     - non-inverting
+   * - 12
+     - core_clk
+     - 567
+     - inverting
+   * - 13
+     - core_clk
+     - 566
      - non-inverting
    * - 14
      - hclk
@@ -482,7 +515,7 @@ netlist (R11).
      - 598
      - non-inverting
 
-The chains hold all 10,881 registers. Chain n runs from ``scan_in[n]`` to
+The chains hold all 10,882 registers, and in each lane chain the 240 lane input registers follow one another, so one link enters their early clock branch and one leaves it. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``, and the scan pins lie on the south edge (``scan_in`` at x =
 144.2 to 147.3 um, ``scan_out`` at x = 87.6 to 89.0 um). Shift mode has
 ``scan_en`` and ``test_mode`` at 1 and a 100 MHz clock on all clock ports. The
@@ -520,14 +553,14 @@ software must do after each reset alone is given below.
 ===============
 
 The block is larger than the first estimate of about 50,000 placed cells in
-the requirements, which is an estimate of its size and not a target. R11
-synthesized 62,804 cells and placed 70,830 standard cells, with one trigger
-stage, the setting nearest that estimate. In the synthesis trial R10, 11,495
-of the synthesized cells were inverters behind the QN-only scan flops. Letting
-registers hold their complement removed only 140 cells (62,672), and that
-policy would also let equal registers merge, which the synchronizers must not
-allow, so it was not taken. The planned size is corrected with these figures in the Specification,
-section 12, and no function was cut.
+the requirements, which is an estimate of its size and not a target. R19
+synthesized 62,706 cells and placed 69,364 standard cells, with one trigger
+stage, the setting nearest that estimate. 8,287 of the placed cells are
+inverters behind the QN-only scan flops. Release 1.2 lets a register with a
+reset hold its complement where the released cell set allows it, which
+removed 159 cells (R16). The planned size is corrected with these figures in
+the Specification, section 12, and no function was cut. Release 1.2's own
+goals of at most 65,000 placed cells and 9,800 um2 of cells are open.
 
 The deskew range depends on the configuration. The ranges stated in the
 Specification, section 6.6, are repeated below for the link's designers.
