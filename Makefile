@@ -357,20 +357,24 @@ EARLIER        ?=
 
 release-build:
 	@scripts/build_release.sh --threads $(THREADS) $(addprefix --earlier ,$(EARLIER)) $(RELEASE)
+
+# -----------------------------------------------------------------------------
 # DRC windows of the whole die
 # -----------------------------------------------------------------------------
-# Sign-off's drc checks a draw of the die's 288 windows, and the whole run
-# above takes the default draw. These seeds draw the rest. Each runs the drc
-# check alone in a folder of its own, outside make signoff.
+# Sign-off's drc checks a draw of the die's 288 windows, and the whole run of
+# make signoff takes the default draw. These seeds draw the rest. Each runs the
+# drc check alone in a folder of its own, outside make signoff.
 #
-# The draw follows the layout as well as the seed, so a seed list chosen on
-# one layout can leave windows of another unchecked, and drc-windows fails
-# until the list is extended. The list below was chosen on release 1.0's
-# layout, and 40 of its windows were drawn by no seed up to 42. Every seed
-# starts at once with DRC_JOBS cores, so a long list can be run in parts and
-# then listed whole for drc-windows.
+# The draw follows the layout as well as the seed, so the list is chosen again
+# for each layout, and drc-windows fails while a window is unchecked. The list
+# below was chosen on release 1.2's layout from the drawn windows of seeds 1 to
+# 79, in the order of the windows that each adds to the default draw. Together
+# they reach 255 windows, and the other 33 were drawn by none of those seeds.
+# Every seed starts at once with DRC_JOBS cores, so a long list can be run in
+# parts and then listed whole for drc-windows.
 DRC            := $(BUILD)/drc
-DRC_SEEDS      ?= 1 2 3 6 7 12 13 17 19 21 22 23 24 25 27 29 30 31 33 34 35 39 41 42
+DRC_SEEDS      ?= 74 43 33 35 10 29 4 63 6 25 11 2 12 13 34 51 66 1 17 19 21 30 \
+                  39 42 47 65 69 77 79
 DRC_JOBS       ?= 2
 DRC_SIGNOFF    := $(BUILD)/signoff/astragal_jrx
 DRC_CASE       := tests/cases/drc_windows
