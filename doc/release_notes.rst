@@ -1,13 +1,117 @@
 .. ============================================================================
-.. release_notes.rst : Astragal-JRX releases 1.0 and 1.1
+.. release_notes.rst : Astragal-JRX releases 1.0 to 1.2
 .. ============================================================================
 
 =================================
 Astragal-JRX Release Notes
 =================================
 
-1 Release 1.1
+1 Release 1.2
 =============
+
+Release 1.2 is commit 650f3a2. It has the function of release 1.1 in a new
+implementation at the same outline, pins, pin order and macro places, with
+area and power recovered. It is released as open: its ``make signoff`` from a
+fresh clone (R19) passed every check but the goals, which failed only on the
+two goals of its own that tb/pending holds, and every own check passed.
+
+The sources are release 1.1's, with the patches of the ECO folded into rtl/,
+tb/ and model/. The testbench and reference model are those of the sign-off
+lock, and the ECO's make targets, configuration and CI steps are retired. The
+planted fault of the ECO now patches rtl/jrx_gearbox.sv in the block's
+configuration. The implementation changes are four. A register with a reset
+whose true value is read only through the inverter behind its QN holds the
+complement where the released cell set allows it (128 registers, instance
+names with ``cpl_``). The registers that take each lane word and their two
+copies run on an early branch of their lane clock, which cut the lane input
+hold cells from 1,517 to 794. Tie cells are shared by instance, and scan
+inputs get a delay cell where their hold margin is thin. Cells with setup
+slack to spare return to RVT at global route.
+
+The release's figures against release 1.1 are given below.
+
+.. list-table:: Release 1.2 against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (R14)
+     - Release 1.2 (R19)
+   * - Placed standard cells (goal at most 65,000)
+     - 70,869
+     - 69,364, open
+   * - Standard-cell area (goal at most 9,800 um2)
+     - 9,980.1 um2
+     - 9,857.7 um2, open
+   * - Power at the workload (goal below 61.98 mW, estimate)
+     - 61.98 mW
+     - 61.78 mW, met
+   * - Setup func SS, hold FF
+     - +45.3 ps, +11.4 ps
+     - +89.0 ps, +10.2 ps
+   * - rx_clk skew, worst lane, SS
+     - 14.9 ps
+     - 59.7 ps
+   * - Static IR drop (estimate)
+     - 1.07%
+     - 1.25%
+
+The runs behind it are listed below. Each is recorded in runs/.
+
+.. list-table:: Runs behind release 1.2
+   :header-rows: 1
+
+   * - Run
+     - What ran
+     - Result
+   * - R16
+     - the register polarity step judged alone before layout, with three
+       naming trials
+     - equiv passes with registers that have a reset only; 128 registers
+       complemented
+   * - R17
+     - ``make release-build`` of releases 1.0 and 1.1 from their commits
+     - every view equal; netlists, DEF and SPEF byte-equal to earlier builds
+   * - R18
+     - layout trials: lane input branch, ties, macro clock lift, intended
+       tree skew, power recovery, threshold voltage recovery
+     - branch, ties and the voltage recovery taken; the others changed
+       nothing or cost more than they saved
+   * - R19
+     - ``make signoff`` from a fresh clone of 650f3a2
+     - SIGNOFF OPEN (goals only, 29 checks passed); own checks pass
+   * - R20
+     - ``signoff run --release`` on the same layout
+     - SIGNOFF FAIL on the two open goals only; 30 checks pass, 11 of 11 planted faults caught
+   * - R21
+     - the drc check alone with further seeds on the 1.2 layout
+     - six seeds run whole, each passing; with the sign-off run 206 of 288 windows checked, the rest open
+
+For integration, the function, the ports and the abstract are those of
+release 1.1. The constraint and timing views are rebuilt (views/), and their
+port budgets count from new reference registers (Integration Notes, section
+4). Releases 1.0 and 1.1 are built again from their commits by ``make
+release-build`` (R17), and their sign-off rests on R11, R12 and R14, because
+the sign-off lock now holds the 1.1 testbench.
+
+The points below are open or weaker in release 1.2.
+
+* The goals of at most 65,000 placed cells and 9,800 um2 of cells are missed
+  after three attempts each (tb/pending, R16, R18, R19).
+* Only registers with a reset are complemented, because the proof paired no
+  complemented register without one (R16).
+* The worst hold slack at FF is +10.2 ps, 1.2 ps less than release 1.1's.
+* CI proves the placed netlist against the RTL in two steps, because the one
+  free match of the placed netlist gave no answer.
+* DRC of the whole die: 206 of the 288 windows were checked on the release
+  1.2 layout, each run passing; 49 wait on chosen seeds that did not run and
+  33 were drawn by no seed scanned (tb/pending, R21).
+
+2 Release 1.1
+=============
+
+The files and make targets named in this section are those of commit 8cdae2d.
+Release 1.2 retired the ECO's targets, and ``make release-build RELEASE=1.1``
+builds release 1.1 from its commit.
 
 Release 1.1 is commit 8cdae2d, and it is signed off. It changes one behaviour
 of release 1.0 at the sample stream. At
@@ -51,6 +155,13 @@ The runs behind it are listed below. Each is recorded in runs/.
      - each passes; with them every DRC window that holds an added cell has
        been checked, while the draw of R14 held none of the six
 
+The area that the ECO changed is shown below, with the added cells
+highlighted (generated at commit 8cdae2d by its ``make eco-picture``).
+
+.. image:: eco_area.png
+   :width: 420
+   :alt: area of the release 1.1 ECO, added cells highlighted
+
 For integration, the sample stream's ILAS mark is the only change of
 function. The committed views in views/ still hold for the abstract and the
 mode constraints, and views/1.1 holds the SS and FF timing views of the ECO
@@ -58,7 +169,7 @@ layout. The netlist, SPEF and GDS of release 1.1 are built into
 build/eco/handoff by ``make eco-handoff``.
 
 The points below are open or weaker in release 1.1, beside those of release
-1.0 in section 5.
+1.0 in section 6.
 
 * The release bars (``--release``) were not run on the ECO configuration.
 * No endpoint failed after the ECO's incremental route, so its repair step,
@@ -70,7 +181,7 @@ The points below are open or weaker in release 1.1, beside those of release
   as a change, so the fill is not listed there as the ECO review planned
   (Design Review, section 7).
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 of astragal_jrx is commit d58e10e, the flat ASAP7 block with
@@ -101,7 +212,7 @@ The runs behind it are listed below. Each is recorded in runs/.
        commit ede9de9
      - 1,000 of 1,000 sessions pass, every release at 7 core cycles
 
-3 What Is Delivered in Release 1.0
+4 What Is Delivered in Release 1.0
 ==================================
 
 The deliverables of the requirements and where they stand are given below.
@@ -123,7 +234,7 @@ The deliverables of the requirements and where they stand are given below.
    * - Specification, interface, integration notes, design review
      - doc/
 
-4 What Is Closed in Release 1.0
+5 What Is Closed in Release 1.0
 ===============================
 
 Release 1.0 is signed off. A clean ``make signoff`` of d58e10e ended in SIGNOFF
@@ -186,7 +297,7 @@ gave 62,672 to 64,075 cells (R10). None was carried to layout, because none
 lowered the count by more than 140 cells and the lowest lets equal registers
 merge, which the synchronizers must not allow.
 
-5 What Stays Open in Release 1.0
+6 What Stays Open in Release 1.0
 ================================
 
 The points below stay open as limits of the release.

@@ -1034,7 +1034,7 @@ be shared between the levels, since their drops add. This block is the only
 level in its sign-off, so the whole 3% is its own.
 
 11.3 Lane Input Clocking
------------------------
+------------------------
 
 The lane inputs are timed from the rx_clkN edge at the pin (section 2), while
 the registers that take the lane word see the clock one tree insertion later,

@@ -162,6 +162,60 @@ and fill.
      - 0
      - n/a
      - all six windows holding added cells checked, each run passes
+   * - R16 register polarity
+     - the polarity step on the folded RTL's synthesis, linked without placement, sign-off checks with --only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 62,714 to 62,555 instances
+     - the proof pairs complemented registers with a reset only; 128 registers complemented
+   * - R17 earlier releases
+     - make release-build of d58e10e and 8cdae2d
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 70,830 and 70,869
+     - every view equal to its commit's; netlists, DEF and SPEF byte-equal to earlier builds
+   * - R18 recovery layouts
+     - whole layouts and stage trials of release 1.2, sign-off checks with --only
+     - +70.6 to +92.7
+     - 0
+     - +7.6 to +10.4 (FF)
+     - none over tracks
+     - n/a
+     - 69,511 to 69,364
+     - lane input branch, shared ties, frozen pins, scan input padding and threshold voltage recovery taken; macro clock lift, intended skew and power recovery not
+   * - R19 release 1.2 run
+     - make signoff of commit 650f3a2, clean clone
+     - +89.0
+     - 0
+     - +10.2 (FF)
+     - 8 gcell edges over the reserve, none over tracks
+     - 0
+     - 69,364, 9,858 um2, 50.7%
+     - SIGNOFF OPEN: 29 checks pass, goals open on placed cells and cell area; own checks and worst paths pass
+   * - R20 release 1.2 bars
+     - signoff --release on the layout of R19
+     - +89.0
+     - 0
+     - +10.2 (FF)
+     - n/a
+     - 0
+     - 69,364, 9,858 um2, 50.7%
+     - SIGNOFF FAIL on the two open goals only: 30 checks pass, 11 of 11 planted faults, figures within 2% of R19
+   * - R21 DRC of the whole die
+     - drc check alone with further seeds on the 1.2 layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - seeds 74, 43, 33, 35, 10 and 29 pass; with the sign-off run 206 of 288 windows checked, 82 open
 
 2 RTL Freeze
 ============
