@@ -238,7 +238,7 @@ the failing case given, and were reviewed in the same way.
      - low
      - 8b/10b at F = 3 with an odd K (F = 3, K = 11). The ILAS of 12 x K octets ends in the middle of a lane word, so sample set 2K holds only data but is built from a word that holds ILAS octets. The RTL marks it ILAS (``smp_tuser[5]``), as the datapath section of the specification states, while the interface table and the reference model marked only sets holding ILAS octets. No run drew an odd F x K.
      - None in the RTL of release 1.0, whose interface table and reference model follow the specification's rule. Release 1.1 carries the ILAS flag per half word into the gearbox and marks only sets that hold ILAS octets, as an ECO on the 1.0 layout (section 7).
-     - 1.0: make sweep (odd F x K drawn in 8b/10b, 51 sessions at F = 3 with an odd K in the committed table), test=skew with +sweep_f=3 +sweep_k=11. 1.1: test=ilas_end and test=gearbox, make eco-case (fails on the 1.0 RTL at set 14), planted fault ilas_mark_word
+     - 1.0: make sweep (odd F x K drawn in 8b/10b, 51 sessions at F = 3 with an odd K in the committed table), test=skew with +sweep_f=3 +sweep_k=11. 1.1: test=ilas_end and test=gearbox, make eco-case of commit 8cdae2d (fails on the 1.0 RTL at set 14), planted fault ilas_mark_word; 1.2: the same runs on the folded sources
 
 5 Mutant Survivors
 ==================
@@ -382,12 +382,12 @@ findings, their fixes and what covers each are listed below.
      - high
      - Sign-off DRC checks 58 of the 288 windows in a run, so one run covers the windows of the new cells with a probability near zero.
      - The run record lists which of those windows the sign-off run checked, and the drc check runs alone with further seeds until each has been checked once, outside make signoff.
-     - make eco-drc-seeds and eco-drc-windows (R15)
+     - make eco-drc-seeds and eco-drc-windows of commit 8cdae2d (R15)
    * - E5
      - low
      - The lock check was expected to fail on an ECO configuration of another name that includes the block's locked limits.
      - None needed. Such a configuration passes the lock check, and its reports go to a folder of its own name.
-     - sign-off lock of signoff/astragal_jrx_eco.toml in CI and in R14
+     - sign-off lock of signoff/astragal_jrx_eco.toml in CI of 8cdae2d and in R14
 
 8 Review of the Release 1.2 Recovery
 ====================================
