@@ -241,8 +241,30 @@ of the cell area. Each goal had three attempts (register polarity, the lane
 input branch, and the tie, macro clock and skew trials of R18), which
 together took out 1,505 cells and 122 um2.
 
-4 What Was Not Run
-==================
+4 CI
+====
+
+CI (.ci/run with an empty HOME) on a clean clone of 650f3a2 failed one step,
+the equivalence of the placed netlist with the RTL, which the tool proved
+with registers matched freely. It ended without an answer after 702 s:
+
+.. code-block:: text
+
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers
+            was found; name the reset, which may be core_rst_n=0, hresetn=0
+
+The same job again gave the same verdict, and with all six resets named the
+search ran out of its 30-minute budget. The polarity step's netlist alone had
+proved equal to the RTL before layout (R16), and the placed netlist keeps
+every register's instance, so the step now proves the placed netlist against
+the polarity step's netlist register by register, after proving that netlist
+against the RTL. Both proofs passed in under a minute each on the release
+layout. CI then passed on clean clones of 2e3d227 in 28 minutes 49 seconds,
+while this run's release bars and the DRC seed runs shared the machine, and
+of b10849a in 11 minutes 47 seconds, every step passing.
+
+5 What Was Not Run
+===================
 
 The release bars ran separately on the same layout (R20). DRC checked the 58
 windows of the default draw, and the further seeds are in R21. The worst-path
