@@ -84,7 +84,7 @@ The runs behind it are listed below. Each is recorded in runs/.
      - SIGNOFF FAIL on the two open goals only; 30 checks pass, 11 of 11 planted faults caught
    * - R21
      - the drc check alone with further seeds on the 1.2 layout
-     - six seeds run whole, each passing; with the sign-off run 206 of 288 windows checked, the rest open
+     - 13 seeds run whole, each passing; with the sign-off run 235 of 288 windows checked, the rest open
 
 For integration, the function, the ports and the abstract are those of
 release 1.1. The constraint and timing views are rebuilt (views/), and their
@@ -102,8 +102,8 @@ The points below are open or weaker in release 1.2.
 * The worst hold slack at FF is +10.2 ps, 1.2 ps less than release 1.1's.
 * CI proves the placed netlist against the RTL in two steps, because the one
   free match of the placed netlist gave no answer.
-* DRC of the whole die: 206 of the 288 windows were checked on the release
-  1.2 layout, each run passing; 49 wait on chosen seeds that did not run and
+* DRC of the whole die: 235 of the 288 windows were checked on the release
+  1.2 layout, each run passing; 20 wait on chosen seeds that did not run and
   33 were drawn by no seed scanned (tb/pending, R21).
 
 2 Release 1.1

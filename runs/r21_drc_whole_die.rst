@@ -15,10 +15,10 @@ On the release 1.2 layout the draws of the default seed and of seeds 1 to 79
 were read, seeds were chosen by the windows that each adds, and the best of
 them were run whole for as long as the time allowed.
 
-Six of the chosen seeds ran whole besides the release sign-off run, and every
-run passed. Together they checked 206 of the 288 windows. Of the 82 windows
-left, 49 are drawn by chosen seeds that did not run in the time, and 33 were
-drawn by no seed scanned.
+Thirteen of the chosen seeds ran whole besides the release sign-off run, and
+every run passed. Together they checked 235 of the 288 windows. Of the 53
+windows left, 20 are drawn by chosen seeds that did not run in the time, and
+33 were drawn by no seed scanned.
 
 1 Layout
 ========
@@ -202,8 +202,17 @@ scan. The result lines of the sign-off run and the seed runs are given below.
    seed 35:  PASS drc 3 of 3 items passed, 2415 s, 23414 stock markers in 11 rules
    seed 10:  PASS drc 3 of 3 items passed, 2406 s, 22767 stock markers in 12 rules
    seed 29:  PASS drc 3 of 3 items passed, 2271 s, 22031 stock markers in 13 rules
+   seed 4:  PASS drc 3 of 3 items passed, 2251 s, 22089 stock markers in 12 rules
+   seed 63: PASS drc 3 of 3 items passed, 2291 s, 20913 stock markers in 12 rules
+   seed 6:  PASS drc 3 of 3 items passed, 2360 s, 23544 stock markers in 12 rules
+   seed 25: PASS drc 3 of 3 items passed, 2286 s, 24588 stock markers in 13 rules
+   seed 11: PASS drc 3 of 3 items passed, 2337 s, 22397 stock markers in 12 rules
+   seed 2:  PASS drc 3 of 3 items passed, 2282 s, 21655 stock markers in 11 rules
+   seed 12: PASS drc 3 of 3 items passed, 2328 s, 23404 stock markers in 11 rules
 
-The seed runs took 38 to 43 minutes each. No run found a violation. The
+Seeds 4, 63, 6, 25, 11, 2 and 12 ran afterwards, seven at once on an
+otherwise quiet machine, and are listed last. The seed runs took 38 to 43
+minutes each in the first group and 37 to 40 in the second. No run found a violation. The
 stock markers lie in rules that stock blocks break too, which the deck does not
 judge, as in every sign-off run.
 
@@ -211,10 +220,10 @@ judge, as in every sign-off run.
 =================
 
 scripts/drc_windows.py was run in --die mode over the release sign-off run and
-the six seed runs. The release sign-off run comes from another clone of the
+the 13 seed runs. The release sign-off run comes from another clone of the
 project, so the layout was identified by the DEF alone, which is byte-equal
-(section 1). A second pass with the GDS as well, over the seed runs only,
-accepted every seed run. The summary lines are these:
+(section 1). A second pass with the GDS as well, over the first six seed runs,
+accepted every one of them. The summary lines are these:
 
 .. code-block:: text
 
@@ -225,7 +234,14 @@ accepted every seed run. The summary lines are these:
    INFO  seed-35: 58 windows checked, drc pass
    INFO  seed-10: 58 windows checked, drc pass
    INFO  seed-29: 58 windows checked, drc pass
-   DRC WINDOWS: FAIL (206 of 288 windows checked, 7 of 7 runs usable)
+   INFO  seed-4: 58 windows checked, drc pass
+   INFO  seed-63: 58 windows checked, drc pass
+   INFO  seed-6: 58 windows checked, drc pass
+   INFO  seed-25: 58 windows checked, drc pass
+   INFO  seed-11: 58 windows checked, drc pass
+   INFO  seed-2: 58 windows checked, drc pass
+   INFO  seed-12: 58 windows checked, drc pass
+   DRC WINDOWS: FAIL (235 of 288 windows checked, 14 of 14 runs usable)
 
 The script exits with 1 because windows are unchecked. The map below gives, by
 row from the top, how many runs checked each window (. for none).
@@ -233,24 +249,24 @@ row from the top, how many runs checked each window (. for none).
 .. code-block:: text
 
         012345678901234567890123
-    11  ...21...1.1222121..21..2
-    10  35433..1112532311.311...
-     9  .22311..312335421..22...
-     8  .12.12.1121224241.1.....
-     7  1122233....12312213111..
-     6  1113224..223113222221..1
-     5  ..11..231311114333421...
-     4  242321213142241411121.21
-     3  31121111425212322.311..1
-     2  1214132.21.242122.......
-     1  1235212..22244111.......
-     0  .13.112..1411231.11.1...
+    11  .1145...2.33541611.43.25
+    10  47944.11224644451.322..1
+     9  .34641.3812556966.133...
+     8  11213521144228575.1.1..1
+     7  23644731122235254262211.
+     6  34143453.365418366824..1
+     5  ..231.242743228566952...
+     4  275751335254355834543153
+     3  45272113626224534.411..1
+     2  12385331222764344.1.....
+     1  12674252.24754212...1...
+     0  14322441.4522344.11.1...
 
 6 Windows Not Checked
 =====================
 
-The 82 windows that no run checked fall into two groups. The 23 chosen seeds
-that did not run would check 49 of them, as the table below gives in the order
+The 53 windows that no run checked fall into two groups. The 16 chosen seeds
+that did not run would check 20 of them, as the table below gives in the order
 of the list. ``make drc-seeds`` with those seeds, followed by ``make
 drc-windows``, checks them.
 
@@ -259,20 +275,6 @@ drc-windows``, checks them.
 
    * - Seed
      - Windows (column, row)
-   * - 4
-     - 2, 11   3, 0   7, 1   7, 2   9, 7   10, 2   18, 2
-   * - 63
-     - 0, 8   4, 5   7, 6   7, 7   7, 9   10, 7
-   * - 6
-     - 3, 8   6, 10   21, 4   22, 7   23, 10
-   * - 25
-     - 0, 0   6, 8   17, 11   22, 11
-   * - 11
-     - 1, 11   18, 9   20, 8
-   * - 2
-     - 8, 7   20, 1
-   * - 12
-     - 7, 0   23, 8
    * - 13
      - 0, 9   19, 8
    * - 34

@@ -215,7 +215,7 @@ and fill.
      - n/a
      - 0
      - n/a
-     - seeds 74, 43, 33, 35, 10 and 29 pass; with the sign-off run 206 of 288 windows checked, 82 open
+     - 13 seeds pass; with the sign-off run 235 of 288 windows checked, 53 open
 
 2 RTL Freeze
 ============
