@@ -32,11 +32,11 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "rx_clk0",  "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "rx_clk1",  "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "rx_clk2",  "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "rx_clk3",  "period_ns": 2.0, "target_ns": 2.0},
+    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "rx_clk0",  "period_ns": 1.818, "target_ns": 1.818},
+    {"port": "rx_clk1",  "period_ns": 1.818, "target_ns": 1.818},
+    {"port": "rx_clk2",  "period_ns": 1.818, "target_ns": 1.818},
+    {"port": "rx_clk3",  "period_ns": 1.818, "target_ns": 1.818},
     {"port": "hclk",     "period_ns": 4.0, "target_ns": 4.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
@@ -63,7 +63,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1",
+      "+test=workload +seed=1 +offset_ppm=-90909",
       "+test=f8b10b +seed=1",
       "+test=gearbox +seed=1",
       "+test=crc +seed=1",

@@ -5,13 +5,21 @@
 # -----------------------------------------------------------------------------
 # Clocks
 # -----------------------------------------------------------------------------
-create_clock -name core_clk -period 1000 [get_ports core_clk]
-create_clock -name rx_clk0  -period 2000 [get_ports rx_clk0]
-create_clock -name rx_clk1  -period 2000 [get_ports rx_clk1]
-create_clock -name rx_clk2  -period 2000 [get_ports rx_clk2]
-create_clock -name rx_clk3  -period 2000 [get_ports rx_clk3]
-create_clock -name hclk     -period 4000 [get_ports hclk]
+# Speed grade of 1.1 GHz core and 550 MHz lanes. The layout closed at these
+# periods serves the 1.0 GHz grade unchanged, because hold does not depend on
+# the period and no path is multicycle or on the falling edge.
+set core_period    909
+set lane_period   1818
+set hclk_period   4000
 
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name rx_clk0  -period $lane_period [get_ports rx_clk0]
+create_clock -name rx_clk1  -period $lane_period [get_ports rx_clk1]
+create_clock -name rx_clk2  -period $lane_period [get_ports rx_clk2]
+create_clock -name rx_clk3  -period $lane_period [get_ports rx_clk3]
+create_clock -name hclk     -period $hclk_period [get_ports hclk]
+
+# Uncertainties stay at 3% of the 1.0 GHz grade's periods, above 3% of these
 set_clock_uncertainty -setup  30 [get_clocks core_clk]
 set_clock_uncertainty -setup  60 [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
 set_clock_uncertainty -setup 120 [get_clocks hclk]

@@ -191,25 +191,49 @@ built     = "build/handoff/astragal_jrx_FF.lib"
 # -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
+# Both clocks run at the grade: the core through the period option and the
+# lanes 90,909 ppm fast (1,818.2 ps)
 [power]
-workload = "test=workload,seed=1"
+workload = "test=workload,seed=1,offset_ppm=-90909"
 
 # -----------------------------------------------------------------------------
-# Goals of release 1.2: area and power recovered at the same outline and pins
+# Goals of release 1.3: the 1.1 GHz core and 550 MHz lane speed grade
 # -----------------------------------------------------------------------------
-# From release 1.1's 70,869 placed cells, 9,980 um2 of standard cells and
-# 61.98 mW at the workload, with the workload and power settings unchanged
+# Periods are the longest that sign-off allows. Cells and area are release
+# 1.2's figures plus 3%. Power is the part of 1.2's 61.78 mW that scales with
+# the clocks, times 1.1, with leakage and the fixed macro figures added
+# (66.4 mW), and about 1.1 mW for faster cells.
+[[goal]]
+figure = "period_core_clk_ns"
+max    = 0.909
+
+[[goal]]
+figure = "period_rx_clk0_ns"
+max    = 1.818
+
+[[goal]]
+figure = "period_rx_clk1_ns"
+max    = 1.818
+
+[[goal]]
+figure = "period_rx_clk2_ns"
+max    = 1.818
+
+[[goal]]
+figure = "period_rx_clk3_ns"
+max    = 1.818
+
 [[goal]]
 figure = "placed_cells"
-max    = 65000
+max    = 71500
 
 [[goal]]
 figure = "cell_area_um2"
-max    = 9800
+max    = 10150
 
 [[goal]]
 figure = "power_mw"
-max    = 61.97
+max    = 67.5
 
 # -----------------------------------------------------------------------------
 # Planted faults, each undoing the fix of a review finding
@@ -232,7 +256,7 @@ fails = "bench:run/test=f8b10b,seed=1"
 [[fault]]
 name  = "descrambler_cold"
 patch = "tests/faults/descrambler_cold.patch"
-fails = "bench:run/test=workload,seed=1"
+fails = "bench:run/test=workload,seed=1,offset_ppm=-90909"
 
 [[fault]]
 name  = "toggle_guard_off"
