@@ -5,7 +5,7 @@
 set -euo pipefail
 
 usage() {
-  echo "usage: $0 [--compare-only] [--threads N] [--earlier BUILD_DIR]... 1.0|1.1" >&2
+  echo "usage: $0 [--compare-only] [--threads N] [--earlier BUILD_DIR]... 1.0|1.1|1.2" >&2
   exit 2
 }
 
@@ -53,8 +53,14 @@ eco/handoff/astragal_jrx_SS.lib=views/1.1/astragal_jrx_SS.lib
 eco/handoff/astragal_jrx_FF.lib=views/1.1/astragal_jrx_FF.lib"
     layouts="synth flow eco/synth eco/flow"
     ;;
+  1.2)
+    commit=650f3a2332a49b32dd2c44a31fc41174c0499578
+    builds=("synth layout handoff")
+    views=$VIEWS_1_0
+    layouts="synth synth/polarity flow"
+    ;;
   *)
-    echo "release-build: no release '$version', give 1.0 or 1.1" >&2
+    echo "release-build: no release '$version', give 1.0, 1.1 or 1.2" >&2
     exit 2
     ;;
 esac
@@ -179,7 +185,7 @@ for earlier_build in "${earlier[@]}"; do
   index=$((index + 1))
   for layout in $layouts; do
     case $layout in
-      */synth|synth) files=astragal_jrx.v ;;
+      */synth|synth|synth/polarity) files=astragal_jrx.v ;;
       *)             files="final.v final.def final.spef final.gds" ;;
     esac
     for file in $files; do
