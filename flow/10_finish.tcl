@@ -1,5 +1,5 @@
 # =============================================================================
-# 9_finish.tcl : cell fill, final checks and hand-off views
+# 10_finish.tcl : cell fill, final checks and hand-off views
 # =============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -16,8 +16,8 @@ foreach liberty $liberty_files {
   read_liberty -corner slow $liberty
   read_liberty -corner fast [string map {_SS_ _FF_} $liberty]
 }
-read_db $build/8_drt.odb
-read_spef $build/8_drt.spef
+read_db $build/9_repair.odb
+read_spef $build/9_repair.spef
 set ::clock_tree_built 1
 read_timing
 set_layers
@@ -44,19 +44,19 @@ check_placement -verbose
 # Final checks
 # -----------------------------------------------------------------------------
 # The decaps carry metal of their own, so the routed wires are checked again
-set drc_report $build/9_finish_drc.rpt
+set drc_report $build/10_finish_drc.rpt
 file delete $drc_report
 detailed_route -check_only -output_drc $drc_report
 set stream [open $drc_report]
 set route_violations [regexp -all -line {^\s*violation type:} [read $stream]]
 close $stream
-set antenna_violations [check_antennas -report_file $build/9_finish_antenna.rpt]
+set antenna_violations [check_antennas -report_file $build/10_finish_antenna.rpt]
 puts "router violations: $route_violations, antenna violations: $antenna_violations"
 if {$route_violations || $antenna_violations} {
-  error "violations after fill, see $drc_report and $build/9_finish_antenna.rpt"
+  error "violations after fill, see $drc_report and $build/10_finish_antenna.rpt"
 }
 
-save_stage 9_finish
+save_stage 10_finish
 
 # -----------------------------------------------------------------------------
 # Hand-off views
@@ -74,12 +74,12 @@ read_spef $build/final.spef
 # -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
-set report $build/9_finish_timing.txt
+set report $build/10_finish_timing.txt
 file delete $report
 report_mode_timing func $report
-tee -file $build/9_finish_area.txt -quiet report_design_area
+tee -file $build/10_finish_area.txt -quiet report_design_area
 
-set clocks $build/9_finish_clocks.txt
+set clocks $build/10_finish_clocks.txt
 file delete $clocks
 unset_timing_derate
 foreach corner {slow fast} {

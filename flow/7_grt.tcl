@@ -105,6 +105,7 @@ set report $build/7_grt_timing.txt
 file delete $report
 estimate_parasitics -global_routing
 report_mode_timing func $report
+report_path_groups $report
 
 set clocks $build/7_grt_clocks.txt
 file delete $clocks

@@ -61,6 +61,7 @@ read_spef $build/8_drt.spef
 set report $build/8_drt_timing.txt
 file delete $report
 report_mode_timing func $report
+report_path_groups $report
 
 set clocks $build/8_drt_clocks.txt
 file delete $clocks

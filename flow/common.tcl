@@ -119,6 +119,61 @@ proc report_mode_timing {mode file} {
   close $out
 }
 
+# Setup endpoints of each clock by path group, with the worst and total
+# negative slack and the endpoints below 0 and below near_slack, read among
+# those below scan_slack
+proc path_group_of {from to} {
+  foreach name [list $to $from] {
+    if {[string first . $name] < 0} { return ports }
+  }
+  set units [list [unit_of $from] [unit_of $to]]
+  if {[lsearch $units u_release] >= 0 || [string match *head_flags* $to] || [string match *has_data* $from]} {
+    return release
+  }
+  foreach {group members} {crossbar u_xbar gearbox u_gearbox lane_datapath u_lane_dp
+                           buffers u_ebuf trigger_capture {u_trigger u_capture u_stream_out}
+                           registers {u_ahb_regs u_cfg_cdc u_status_cdc u_status_map}} {
+    if {[lsearch $members [unit_of $to]] >= 0} { return $group }
+  }
+  return [unit_of $to]
+}
+
+proc report_path_groups {file {near_slack 20.0} {scan_slack 150.0}} {
+  set out [open $file a]
+  puts $out "setup by path group (ps)"
+  puts $out [format "  %-10s %-16s %9s %11s %7s %7s %7s  %s" clock group wns tns below_0 below_20 listed worst_path]
+  foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+    set groups {}
+    foreach end [find_timing_paths -path_group $clock -path_delay max -group_path_count 1000000 \
+                   -endpoint_path_count 1 -slack_max $scan_slack] {
+      set slack [get_property $end slack]
+      set from  [get_full_name [get_property $end startpoint]]
+      set to    [get_full_name [get_property $end endpoint]]
+      set group [path_group_of $from $to]
+      if {![dict exists $groups $group]} {
+        dict set groups $group [list $slack 0.0 0 0 0 "$from -> $to"]
+      }
+      lassign [dict get $groups $group] worst total below below_near listed path
+      if {$slack < $worst} {
+        set worst $slack
+        set path "$from -> $to"
+      }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr below
+      }
+      if {$slack < $near_slack} { incr below_near }
+      incr listed
+      dict set groups $group [list $worst $total $below $below_near $listed $path]
+    }
+    dict for {group entry} $groups {
+      lassign $entry worst total below below_near listed path
+      puts $out [format "  %-10s %-16s %9.1f %11.1f %7d %7d %7d  %s" $clock $group $worst $total $below $below_near $listed $path]
+    }
+  }
+  close $out
+}
+
 # Arrival of each Gray pointer bit at its first synchronizer stage, from the
 # other clock, with the latest bit and the spread of each bus
 proc report_pointer_buses {file} {

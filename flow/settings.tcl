@@ -164,6 +164,13 @@ set scan_out_gate           AND2x2_ASAP7_75t_R
 set vt_recover_from         100.0
 set vt_recover_keep          60.0
 
+# Margins of the repair after detailed routing, on extracted parasitics. The
+# stage's setup reads about 10 ps under sign-off's and its hold within 1 ps,
+# and each picosecond of hold margin above the routed worst costs hundreds of
+# delay cells on the scan links.
+set post_route_setup_margin  20.0
+set post_route_hold_margin   11.0
+
 # Hold margin of the scan input paths at global route, and the delay cell
 # that pads them
 set scan_in_hold_margin      25.0
