@@ -4,7 +4,7 @@
 
 # The stages from the clock tree to the finish run through the layout rule of
 # the Makefile. The last of them also writes the hand-off views below.
-FINISH_STAGE   := 9_finish
+FINISH_STAGE   := 10_finish
 FINAL_VIEWS    := $(addprefix $(FLOW)/final.,odb def v spef)
 FINAL_GDS      := $(FLOW)/final.gds
 LAYOUT_PICTURE := doc/layout.png
