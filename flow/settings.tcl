@@ -160,9 +160,9 @@ set scan_bin                  5.000
 set scan_out_gate           AND2x2_ASAP7_75t_R
 
 # Setup slack at global route from which an LVT or SLVT cell is tried at RVT,
-# and the slack that it must keep there
-set vt_recover_from         100.0
-set vt_recover_keep          60.0
+# and the slack that it must keep there, 10% and 6% of the core_clk period
+set vt_recover_from          91.0
+set vt_recover_keep          55.0
 
 # Margins of the repair after detailed routing, on extracted parasitics. The
 # stage's setup reads about 10 ps under sign-off's and its hold within 1 ps,
