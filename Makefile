@@ -117,7 +117,7 @@ sweep:
 	@status=0; \
 	 $(call simulate,tb/jrx_tb.f,$(BENCH_TOP),$(SWEEP_ARGS) $(EXTRA_PLUSARGS) +period_ns=$(FIRST_PERIOD),$(SWEEP)/sweep.log) || status=$$?; \
 	 python3 scripts/latency_sweep.py $(SWEEP)/sweep.log --sessions $(SESSIONS) \
-	   --plusargs "$(strip $(SWEEP_ARGS) $(EXTRA_PLUSARGS))" --table $(SWEEP)/latency_sweep.csv || status=1; \
+	   --plusargs "$(strip $(SWEEP_ARGS) $(EXTRA_PLUSARGS)) +period_ns=$(FIRST_PERIOD)" --table $(SWEEP)/latency_sweep.csv || status=1; \
 	 [ $$status -eq 0 ] || { echo "sweep: FAIL, log $(SWEEP)/sweep.log"; exit 1; }
 	@cp $(SWEEP)/latency_sweep.csv $(SWEEP_TABLE)
 	@echo "sweep: PASS, table $(SWEEP_TABLE)"
