@@ -20,10 +20,9 @@ CLOCKED_KINDS = ("register", "macro", "port", "scan")
 KIND_NAMES = {"register": "register", "macro": "macro pin", "port": "port", "scan": "scan chain",
               "bound": "crossing bound"}
 
-# A session's slack must match sign-off's own on the same path. Port delays
-# count from the register nearest the mean clock arrival, and the session can
-# pick another register than sign-off among several within a picosecond of the
-# mean (scan_in[5] at FF on commit 4b0d6eb, 1.2 ps), so 2 ps are allowed.
+# A session's slack must match sign-off's own on the same path. The session
+# reads sign-off's applied constraints, so port delays count from the same
+# reference registers, and 2 ps are left for the rest.
 AGREEMENT_PS = 2.0
 
 # A path counts as wire-limited when its wires take this share of its delay
@@ -240,7 +239,7 @@ def main():
 
     text = textwrap.fill("Slack and clock latencies are sign-off's own. Setup is taken at SS and hold at FF, for each "
             "clock in func and for each kind of path in shift. The stages and wires come from a timing "
-            "session with the committed constraints and sign-off's parasitics, whose slacks agree with "
+            "session with the constraints as sign-off applied them and sign-off's parasitics, whose slacks agree with "
             f"sign-off's within {agreement:.1f} ps. The latencies are nominal, without derates. Paths at "
             "macro pins rest on the typical-only macro views and are estimates. The last column ranks the "
             "three tightest paths.", width=79) + "\n\n"

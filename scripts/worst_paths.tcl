@@ -30,11 +30,16 @@ switch -- $corner {
   }
   default { give_up "no corner named '$corner'" }
 }
-switch -- $mode {
-  func    { set sdc $func_sdc }
-  shift   { set sdc $shift_sdc }
-  default { give_up "no mode named '$mode'" }
+if {$mode ni {func shift}} {
+  give_up "no mode named '$mode'"
 }
+
+# Port delays count from the register nearest the mean clock arrival, and
+# several registers can lie within a picosecond or two of it, so the session
+# reads the constraints as sign-off applied them in this mode and at this
+# corner, which name sign-off's own reference registers (R24: 2.1 ps apart on
+# an hclk input at FF). Sign-off writes them in ns.
+set sdc [file join [file dirname [file dirname $spef]] timing $mode $corner effective.sdc]
 
 # Sign-off times with its own copies of the sequential libraries, whose clock
 # gate arcs carry no 'when' condition. Those copies are read where they exist,
@@ -64,11 +69,11 @@ foreach liberty $liberty_files {
 }
 read_db $database
 
-# The port delays count from the mean clock arrival at the port registers
-# only once the tree is marked as built, and sign-off reads the parasitics
-# after the constraints, so this session does the same
-set ::clock_tree_built 1
+# Sign-off reads the parasitics after the constraints, so this session does
+# the same
+set_cmd_units -time ns
 read_sdc $sdc
+set_cmd_units -time ps
 set_propagated_clock [all_clocks]
 read_spef $spef
 puts "INFO  $mode $corner  [file tail $database] with parasitics from $spef, $copied libraries from sign-off"
