@@ -437,3 +437,40 @@ findings, their fixes and what covers each are listed below.
      - The fold retires the ECO's targets, configuration and CI steps, and the fault ilas_mark_word patches rtl/jrx_gearbox.sv in the block's configuration.
      - CI, sign-off faults in R19 and at the release bars (R20)
 
+
+9 Review of the Release 1.3 Speed Grade
+=======================================
+
+The plan of release 1.3 (core_clk at 1.1 GHz and each rx_clk at 550 MHz at
+the same outline and pins) was reviewed from the requirements, the plan and
+the released files, with cases worked through it. Its findings are numbered
+S1 to S3 within this review only. Stream outputs, lane inputs at 1,818 ps,
+the rx_clk and hclk paths, the crossing bounds and Gray limits (absolute
+figures, not shares of a period), the port-register window, hold and the
+1.0 GHz grade, IR drop, the testbench at a 0.909 ns core period and the
+arithmetic of the cell and area goals were worked through and found no
+fault. The findings, their fixes and what covers each are listed below.
+
+.. list-table:: Release 1.3 review
+   :header-rows: 1
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - medium
+     - The last repair relied on release 1.1's ECO stage, which release 1.2 retired, and an ECO under its own configuration would need its start database, violations and all, to sign off first.
+     - Post-route repair (extraction, setup and hold repair, routing of the changed nets, extraction again) is a stage of the main flow, 9_repair, judged by the block's own configuration.
+     - R23 (the stage's trials), sign-off slack in R24
+   * - S2
+     - medium
+     - The power goal scaled all of release 1.2's power by 1.1 while the workload kept 500 MHz lanes, so a layout drawing about 70.8 mW at the grade would read 68.3 mW and pass.
+     - The workload runs both clocks at the grade (the core period option, and the lane offset option at -90,909 ppm for 1,818.2 ps), and the goal is 67.5 mW: the scaling part of 1.2's power times 1.1 with leakage and the fixed macro figures added, plus 1.1 mW for faster cells.
+     - sign-off bench (every period applied) and goals, power table in R24
+   * - S3
+     - low
+     - The first fix aimed at the wire of the release enable path, which is 732 ps of cells in 15 stages and 8 ps of wire.
+     - Cell speed on the critical cones leads, placement serves the crossbar buses only, and each step is judged at global route by path group.
+     - R22 (no endpoint below +20 ps at global route after the flow's own repair at the grade, so no later step was needed), R23

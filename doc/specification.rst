@@ -13,7 +13,7 @@ Astragal-JRX is the receive path of one probe port in a converter test
 instrument. It taps a four-lane JESD204B (8b/10b) or JESD204C (64b/66b) link
 passively, at whatever lane rate the converter runs. Each lane is aligned on its
 own recovered clock, the lanes are deskewed through two-clock elastic buffers
-into one 1.0 GHz core clock, and the lane data is demapped into sixteen 16-bit
+into one core clock of up to 1.1 GHz, and the lane data is demapped into sixteen 16-bit
 sample slots that leave the block on the east edge as a 256-bit AXI4-Stream. A
 masked sequence trigger freezes a 256-deep capture memory, which then drains
 over a 64-bit AXI4-Stream event port. Software reaches the block over AHB-Lite
@@ -129,15 +129,15 @@ after its port. The clocks are given below.
      - Hold uncertainty
    * - rx_clk0 to rx_clk3
      - PHY recovered clock
-     - 2.000 ns
+     - 1.818 ns
      - 10.0 ns
-     - 60 ps (3%)
+     - 60 ps (3.3%)
      - 10 ps
    * - core_clk
      - instrument PLL
-     - 1.000 ns
+     - 0.909 ns
      - 10.0 ns
-     - 30 ps (3%)
+     - 30 ps (3.3%)
      - 10 ps
    * - hclk
      - fabric clock
@@ -146,8 +146,14 @@ after its port. The clocks are given below.
      - 120 ps (3%)
      - 10 ps
 
-The shift uncertainty is 300 ps on every clock. The lane clocks run at the lane
-rate divided by 80 (8b/10b) or 66 (64b/66b) and are constrained at 500 MHz, the
+The func periods are those of the speed grade of release 1.3, core_clk at
+1.1 GHz and each lane clock at 550 MHz. Sign-off holds each period as the
+longest allowed, and no path is multicycle or starts on a falling edge, so
+the same layout also serves the 1.0 GHz grade of the requirements (core_clk
+at 1.0 ns, lanes at 2.0 ns). The setup uncertainties stay at 3% of the
+1.0 GHz grade's periods, which is more than 3% of the grade's. The shift
+uncertainty is 300 ps on every clock. The lane clocks run at the lane rate
+divided by 80 (8b/10b) or 66 (64b/66b) and are constrained at 550 MHz, the
 fastest lane that the block supports. A slower lane needs no setting except the
 watchdog (section 6.7). The design assumes that core_clk is faster than every
 lane clock and at least three times hclk (section 8.2).
@@ -437,8 +443,8 @@ cycle of the release event beat, plus one.
 --------------
 
 The core reads all four lanes in lockstep, one word a lane in each cycle in
-which all four buffers hold an unread word. That is 64 bits a nanosecond a lane,
-twice the payload of the fastest lane. The lanes of one link come from one
+which all four buffers hold an unread word. That is 64 bits a core cycle a
+lane, 70.4 Gb/s at 1.1 GHz, twice the payload of the fastest lane at 550 MHz. The lanes of one link come from one
 transmitter and are locked in frequency, so the lockstep read keeps each
 buffer's occupancy constant. Their common rate may differ from nominal by
 200 ppm, which the twofold read rate absorbs. One sample set leaves for every
@@ -896,8 +902,8 @@ sees the level fall, and again while the repeated level is up.
 The earliest transfers after ``hresetn`` rises are given below. Edges are
 rising hclk edges, the first that samples ``hresetn`` high being edge 1. The
 counts hold at every phase of core_clk against hclk for hclk at 250 MHz and
-core_clk at 1.0 GHz. A slower core_clk can only lengthen them, and a slower hclk
-can shorten them.
+core_clk at 1.0 or 1.1 GHz. A slower core_clk can only lengthen them, and a
+slower hclk can shorten them.
 
 .. list-table:: Transfers after hresetn
    :header-rows: 1
@@ -1059,11 +1065,11 @@ The main sizes are derived below.
      - Derivation
      - Value
    * - Core read rate
-     - one 64-bit word a lane a core cycle
-     - 64 Gb/s a lane
+     - one 64-bit word a lane a core cycle of 0.909 ns
+     - 70.4 Gb/s a lane
    * - Fastest lane payload
-     - 64 bits every 2 ns
-     - 32 Gb/s
+     - 64 bits every 1.818 ns
+     - 35.2 Gb/s
    * - Buffer depth
      - one fakeregfile_64x64
      - 64 words
@@ -1074,10 +1080,10 @@ The main sizes are derived below.
      - depth less 2 entries
      - 62 words
    * - Deglitch
-     - 256 lane words, 512 ns at 500 MHz
+     - 256 lane words, 465 ns at 550 MHz
      - 256 words
    * - Watchdog
-     - 128 core cycles, 64 lane words at 500 MHz
+     - 128 core cycles, 116 ns, 64 lane words at 550 MHz
      - 128 cycles
    * - Drain
      - 256 sets x 4 macros, one macro a cycle
@@ -1088,6 +1094,15 @@ The main sizes are derived below.
    * - IR drop budget
      - 3% of 0.63 V at SS
      - 18.9 mV
+   * - Lane input budget
+     - 1,818 ps less 800 ps of input delay after the rx_clkN pin edge and 60 ps of uncertainty
+     - 958 ps in the block
+   * - Stream output budget
+     - 909 ps less 450 ps of output delay and 30 ps of uncertainty
+     - 429 ps in the block
+   * - AHB budgets
+     - 4,000 ps less 2,000 ps of input or output delay and 120 ps of uncertainty
+     - 1,880 ps in the block
 
 The plan's estimate added up to about 51,600 synthesized and 58,000 placed cells
 with two trigger stages. The first synthesis of the whole RTL gave 61,686
