@@ -216,6 +216,24 @@ and fill.
      - 0
      - n/a
      - 13 seeds pass; with the sign-off run 235 of 288 windows checked, 53 open
+   * - R22 grade baseline
+     - release 1.2 flow at core_clk 909 ps and rx_clk 1,818 ps, to global route
+     - +39.3 (grt)
+     - 0
+     - +15.0 (grt)
+     - 30 gcell edges over the reserve, none over tracks
+     - n/a
+     - n/a
+     - no endpoint below +20 ps at global route; placement, clock latency and RTL steps not needed
+   * - R23 post-route repair
+     - whole layouts with the 9_repair stage, hold margins 14 and 11 ps, recovery thresholds 100/60 and 91/55 ps; sign-off checks with --only
+     - +50.5 to +50.7 (route), +67.1 (sign-off)
+     - 0
+     - +14.3 (route), +14.4 (FF, sign-off)
+     - none over tracks
+     - 0
+     - 70,569 to 69,868
+     - hold margin 11 ps and thresholds 91/55 ps kept
 
 2 RTL Freeze
 ============
