@@ -1109,28 +1109,28 @@ with two trigger stages. The first synthesis of the whole RTL gave 61,686
 standard cells with two stages and 59,507 with one. The lane front ends
 (19,136) and the crossbar (10,825) account for half, and the front ends are
 about 4,800 cells a lane against 3,500 planned. TRIGGER_STAGES is set to 1, the
-count nearest the planned size, and no function is cut. The RTL of release
-1.2 synthesizes to 62,706 standard cells (10,882 registers), and the register
-polarity step (section 10) leaves 62,547 for the layout. The routed layout of
-release 1.2 holds 69,364 placed standard cells: 779 port buffers, 1,965 hold
-cells (794 of them padding the lane inputs against the rx_clk pin edge, after
-the early branch of section 11.3), 564 clock tree cells and 8,287 inverters
-that restore the true value behind the kit's QN-only scan flops, of which the
-register polarity step could remove few (run R16). The
-planned size of the block is therefore about 69,400 placed cells, down from
-the 70,830 of release 1.0 (run R19). The first estimate of about 50,000
-placed cells in the requirements is a size estimate and not a target.
+count nearest the planned size, and no function is cut. At the speed grade
+of release 1.3 the same RTL synthesizes to 62,705 standard cells (10,882
+registers), and the register polarity step leaves 62,548 for the layout. The
+routed layout of release 1.3 holds 69,868 placed standard cells: 779 port
+buffers, 2,612 hold cells (993 of them padding the lane inputs against the
+rx_clk pin edge, after the early branch of section 11.3), 489 clock tree
+cells and 8,361 inverters that restore the true value behind the kit's
+QN-only scan flops (run R26). Release 1.2 held 69,364 at 1.0 GHz (run R19).
+The planned size of the block is therefore about 69,900 placed cells. The
+first estimate of about 50,000 placed cells in the requirements is a size
+estimate and not a target.
 
 13 Targets and How They Are Measured
 ====================================
 
-Release 1.2 (commit 650f3a2) meets every target below: its ``make signoff``
-from a fresh clone (run R19) passed every check but the goals, and failed
-only the two goals of its own that the pending list holds (placed cells and
-cell area), so it is released as open, with every own check passing.
-Releases 1.0 (commit d58e10e, runs R11 and R12) and 1.1 (commit 8cdae2d, run
-R14) were signed off against the same targets. The targets are listed below
-with the check that measures each.
+Release 1.3 meets every target below at the speed grade of core_clk at
+0.909 ns and each rx_clk at 1.818 ns: its ``make signoff`` from a fresh clone
+(run R26) and its release bars (run R25) ended in SIGNOFF PASS. Release 1.2
+(commit 650f3a2, run R19) met them at 1.0 GHz and was released open on two
+goals of its own. Releases 1.0 (commit d58e10e, runs R11 and R12) and 1.1
+(commit 8cdae2d, run R14) were signed off against the same targets. The
+targets are listed below with the check that measures each.
 
 .. list-table:: Targets
    :header-rows: 1
@@ -1151,12 +1151,12 @@ with the check that measures each.
      - testbench figure drain_cycles, sign-off goal
    * - IR drop at most 3% per rail, at SS
      - sign-off ir (power corner SS)
-   * - Size, planned at about 69,400 placed cells (first estimate about 50,000), not a target
-     - placed-cell count of the routed layout, 69,364 in run R19 (section 12)
+   * - Size, planned at about 69,900 placed cells (first estimate about 50,000), not a target
+     - placed-cell count of the routed layout, 69,868 in run R26 (section 12)
    * - Constant latency over lane skews up to 40 words and lane offsets up to 200 ppm
      - test=skew, and its sweep of random sessions outside CI (``make sweep``, table in runs/latency_sweep.csv), each with one common offset
    * - One sample set per lane word at 500 MHz less 200 ppm
-     - testbench figure sample_sets_per_us of test=workload, at least 499, sign-off goal
+     - testbench figure sample_sets_per_us of test=workload, at least 499, sign-off goal; the workload runs its lanes at 550 MHz (an offset of -90,909 ppm) and reads 550
    * - Lane inputs 0.8 ns after rx_clkN at the pin
      - sign-off slack, with rx_data timed from the rx_clk pin edge
    * - Die area of the frozen outline, at most 27,843 um2
