@@ -17,15 +17,15 @@ copies. Its function, ports and registers are specified in the Astragal-JRX
 Lane Engine: Specification and Interface documents. These notes give what the
 chip needs around it.
 
-The released layout (release 1.2) was built by ``make signoff`` from a fresh
-clone of commit 650f3a2 (run record R19). Its whole sign-off passed every
-check but the goals, which failed only on release 1.2's own goals of placed
-cells and cell area that the pending list holds, so the verdict is SIGNOFF
-OPEN. The release bars were run on the same layout (R20), and the project
-checks passed. The outline, the pins, the pin order and the macro places are
-those of releases 1.0 and 1.1, so release 1.2 drops into the same place in
-the chip. Each figure below names the run that it comes from, and a figure
-that rests on the macros' typical-only views is an estimate (section 7).
+The released layout (release 1.3) was built by ``make signoff`` from a fresh
+clone of the release commit (run record R26), and its whole sign-off ended in
+SIGNOFF PASS. The release bars were run on the same layout and passed (R25),
+and the project checks passed. Release 1.3 is the speed grade of core_clk at
+1.1 GHz and each rx_clk at 550 MHz (section 3). The outline, the pins, the
+pin order and the macro places are those of every earlier release, so release
+1.3 drops into the same place in the chip. Each figure below names the run
+that it comes from, and a figure that rests on the macros' typical-only views
+is an estimate (section 7).
 
 2 Views Handed Off
 ==================
@@ -34,10 +34,10 @@ The views that chip integration reads are listed below. Those that the
 requirements allow in the repository are committed in views/. The netlist, the
 parasitics and the GDS are built by ``make handoff`` into build/handoff/ and are
 not committed, because the requirements keep netlists, SPEF and GDS out of the
-repository. All views come from the routed layout of R19. The whole sign-off
-rebuilds the committed views and compares them with their copies, and in R19
-all five were equal. The abstract is the same file as in releases 1.0 and
-1.1.
+repository. All views come from the routed layout of R26, at the grade's
+periods. The whole sign-off rebuilds the committed views and compares them
+with their copies, and in R26 all five were equal. The abstract is the same
+file as in releases 1.0 to 1.2.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -85,10 +85,12 @@ The views of the earlier releases stay with their commits. Release 1.1 (commit
 constraints of release 1.0 and has its own timing views in views/1.1. Release
 1.0's views are those of commit d58e10e. ``make release-build RELEASE=1.0`` or
 ``RELEASE=1.1`` builds either again from its commit and compares the views
-(R17). Release 1.2 has the function of release 1.1, and its netlist carries
-128 registers that hold the complement of their RTL value (instance names
-with ``cpl_`` before the register's own, the QN net named after the register),
-which equivalence checks pair through their output nets.
+(R17). Release 1.2's views are those of commit 650f3a2, and ``make
+release-build RELEASE=1.2`` builds them again (R28). Releases 1.2 and 1.3
+have the function of release 1.1, and their netlists carry registers that
+hold the complement of their RTL value (125 in release 1.3, instance names
+with ``cpl_`` before the register's own, the QN net named after the
+register), which equivalence checks pair through their output nets.
 
 3 Clocks
 ========
@@ -109,13 +111,13 @@ corner of the die.
      - Sinks
    * - rx_clk0 to rx_clk3
      - PHY recovered clock of lane N
-     - 2.0 ns
+     - 1.818 ns
      - 10 ns
      - west edge, y = 102.92, 73.79, 44.70 and 15.61 um
      - 988 each
    * - core_clk
      - instrument PLL
-     - 1.0 ns
+     - 0.909 ns
      - 10 ns
      - south edge, x = 117.47 um
      - 5,723
@@ -127,13 +129,20 @@ corner of the die.
      - 1,215
 
 The lane clocks run at the lane rate divided by 80 (8b/10b) or 66 (64b/66b) and
-are constrained at 500 MHz. The four lane clocks of one link must come from one
+are constrained at 550 MHz, and core_clk at 1.1 GHz. These are the periods of
+release 1.3's speed grade. The same block serves the 1.0 GHz grade (core_clk
+at 1.0 ns, lane clocks at 2.0 ns) without any change: sign-off holds each
+period as the longest allowed, every setup check only gains from a longer
+period, and hold does not depend on the period because no path is
+multicycle or launched on a falling edge. The committed views are written
+at the grade's periods, so a chip at the 1.0 GHz grade may read them as
+they are, or read the netlist and parasitics with its own clocks. The four lane clocks of one link must come from one
 transmitter and be locked in frequency, with a common offset of up to 200 ppm
 from nominal. core_clk must be faster than every lane clock and at least three
 times as fast as hclk. A lane clock slower than about 8 MHz needs a larger
 watchdog setting (Specification, section 6.7).
 
-The clock trees of the released layout are given below (R19). Skew and
+The clock trees of the released layout are given below (R26). Skew and
 insertion come from the project's clock check on the routed layout without
 derates, with insertion measured from the pin to the latest sink. The mean
 arrival is that of the registers on the clock's ports, as the sign-off clock
@@ -141,7 +150,7 @@ check reports it, and it is the reference of the port budgets in section 4.
 core_clk and each rx_clk must stay within 80 ps of skew and 350 ps of
 insertion. hclk has no such limit and is reported only.
 
-.. list-table:: Clock trees, R19 (ps)
+.. list-table:: Clock trees, R26 (ps)
    :header-rows: 1
 
    * - Clock
@@ -152,56 +161,57 @@ insertion. hclk has no such limit and is reported only.
      - Mean arrival SS
      - Mean arrival FF
    * - rx_clk0
-     - 59.7
-     - 39.5
-     - 143.3
-     - 86.1
-     - 126.3
-     - 74.9
+     - 48.1
+     - 31.2
+     - 125.7
+     - 75.7
+     - 110.3
+     - 65.7
    * - rx_clk1
-     - 53.4
-     - 37.0
-     - 137.7
-     - 84.5
-     - 119.9
-     - 72.9
+     - 49.0
+     - 33.2
+     - 131.9
+     - 79.3
+     - 117.4
+     - 69.8
    * - rx_clk2
-     - 53.1
-     - 34.7
-     - 135.5
-     - 80.8
-     - 118.5
-     - 70.6
+     - 54.0
+     - 35.0
+     - 138.4
+     - 82.6
+     - 121.3
+     - 71.4
    * - rx_clk3
-     - 52.6
-     - 34.2
-     - 137.7
-     - 82.1
-     - 121.4
-     - 72.0
+     - 54.7
+     - 42.5
+     - 173.2
+     - 109.4
+     - 156.4
+     - 96.9
    * - core_clk
-     - 23.2
-     - 16.6
-     - 207.7
-     - 128.1
-     - 196.0
-     - 120.8
+     - 31.5
+     - 24.0
+     - 205.5
+     - 128.3
+     - 188.0
+     - 115.8
    * - hclk
-     - 22.3
-     - 15.0
-     - 166.9
-     - 101.1
-     - 156.0
-     - 93.3
+     - 26.9
+     - 20.1
+     - 148.2
+     - 93.5
+     - 134.6
+     - 81.7
 
 Each lane's skew is set by its input registers, which take the lane word and
 its two register copies (240 registers a lane) and run on a branch of their
 own from the clock port, about 50 ps earlier at SS than the lane's latest
 register (Specification, section 11.3). The sign-off configuration lists them
 as registers clocked apart for pin timing, so the clocks check does not hold
-these 960 registers to the mean arrival. The other port registers of each
-clock lie within 12.6 ps of its mean arrival at SS in R19, the largest on
-rx_clk0, whose limit is 100 ps. The core_clk figures include the macro clock
+these 960 registers to the mean arrival. rx_clk3's tree reaches its latest
+register 35 to 47 ps later at SS than the other lanes' (173.2 ps of
+insertion), which is why its lane inputs take the most hold cells (section
+4). The core_clk figures include the macro clock
 pins and are therefore estimates.
 
 4 Port Budgets
@@ -267,44 +277,46 @@ the lane inputs included.
 The committed constraint views (views/astragal_jrx_func.sdc and
 astragal_jrx_shift.sdc) give each mean-arrival budget as a delay from the clock
 pin of one reference register, which the clock trees of the release place at
-the clock's mean arrival. The trees of release 1.2 differ from those of
-releases 1.0 and 1.1, so the reference registers do too. They are listed
-below. The rx_clk references serve the scan ports of the lane chains only,
-since the lane data inputs count from the pin edge.
+the clock's mean arrival. The trees of release 1.3 differ from those of
+release 1.2, so the reference registers do too. They are listed below. The
+rx_clk references serve the scan ports of the lane chains only, since the
+lane data inputs count from the pin edge.
 
-.. list-table:: Reference registers of the port budgets, release 1.2
+.. list-table:: Reference registers of the port budgets, release 1.3
    :header-rows: 1
 
    * - Clock
      - Reference register (clock pin)
-     - Release 1.0 and 1.1
+     - Release 1.2
    * - core_clk
+     - ``g_dp[3].u_gearbox.cpl_held[15]$_SDFFE_PP0P_``
      - ``u_capture.ram_wdata[140]$_DFFE_PP_``
-     - ``u_xbar.xb_data[149]$_SDFF_PP0_``
    * - hclk
+     - ``u_ahb_regs.g_xbar[15].g_part[0].select[0]$_SDFF_PP0_``
      - ``u_ahb_regs.g_stage[0].g_kind[1].g_word[1].value[0]$_SDFF_PP0_``
-     - ``u_ahb_regs.g_xbar[1].g_part[0].select[0]$_SDFF_PP0_``
    * - rx_clk0
+     - ``g_lane[0].u_lane_rx.aligned[74]$_DFF_P_``
      - ``g_lane[0].u_lane_rx.comma_words[0]$_DFF_P_``
-     - ``g_lane[0].u_lane_rx.lock$_DFF_P_``
    * - rx_clk1
+     - ``g_lane[1].u_lane_rx.aligned[11]$_DFF_P_``
      - ``g_lane[1].u_lane_rx.offset[1]$_DFFE_PP_``
-     - ``g_lane[1].u_lane_rx.offset[4]$_DFFE_PP_``
    * - rx_clk2
+     - ``g_lane[2].u_lane_rx.aligned[78]$_DFF_P_``
      - ``g_lane[2].u_lane_rx.aligned[73]$_DFF_P_``
-     - ``g_lane[2].u_ebuf.flag_array[24][1]$_DFFE_PP_``
    * - rx_clk3
+     - ``g_lane[3].u_lane_rx.u_8b10b.decoded_control[5]$_DFFE_PP_``
      - ``g_lane[3].u_lane_rx.aligned[0]$_DFF_P_``
-     - ``g_lane[3].u_ebuf.flag_array[10][4]$_DFFE_PP_``
 
 The adjacent PHY launches ``rx_dataN`` with the rx_clkN edge that it drives at
 the block's pin, one tree insertion before the lane's port registers see it.
 The constraints therefore take the launch from the ideal port clock and put the
 tree on the capture side only, in synthesis, layout and sign-off alike. Hold
-repair pads the lane inputs for this with 794 hold cells, after the lane
+repair pads the lane inputs for this with 993 hold cells, after the lane
 input registers were moved to an early clock branch (Specification, sections
-11.3 and 12). In R19 the worst hold of the whole block is +10.2 ps at FF, on a
-scan link from ``u_xbar.xb_data[37]``, and no lane input has less slack.
+11.3 and 12). In R26 the worst hold of the whole block is +14.7 ps at FF, on a
+scan link from ``g_lane[3].u_ebuf.rd_data[4]``, and no lane input has less
+slack. At the grade the stream outputs keep 429 ps of a core cycle after
+their 450 ps of output delay and 30 ps of uncertainty.
 
 The committed timing views give the block's requirements at its pins,
 counted from the clock edge at the pin, so they already contain the block's
@@ -398,9 +410,10 @@ The grid inside the block is given below.
 Static IR drop within the block must stay under 3% of 0.63 V (18.9 mV) per rail
 at SS, with 2.5 mW for each fakeram_256x64 and 1.2 mW for each
 fakeregfile_64x64 added to the workload's power. The drop was computed with
-ideal supplies on the M7 pins and is given below (R19).
+ideal supplies on the M7 pins and is given below (R25, on the layout of
+R26).
 
-.. list-table:: Static IR drop at SS, R19
+.. list-table:: Static IR drop at SS, R25
    :header-rows: 1
 
    * - Rail
@@ -408,38 +421,41 @@ ideal supplies on the M7 pins and is given below (R19).
      - Share of 0.63 V
      - Worst instance
    * - VDD
-     - 7.88 mV
-     - 1.25%
-     - clock leaf buffer of core_clk at (219.40, 115.83) um
+     - 7.36 mV
+     - 1.17%
+     - clock leaf buffer of core_clk at (219.29, 113.67) um
    * - VSS
-     - 6.73 mV
-     - 1.07%
-     - buffer macro of lane 3 at (75.84, 15.55) um
+     - 7.69 mV
+     - 1.22%
+     - clock leaf buffer of core_clk at (45.36, 56.70) um
 
 The block's sign-off takes the whole 3%. A chip whose own grid adds drop at the
 M7 pins must share the 3% between the levels, because their drops add. The
 power behind these figures is given below. It comes from the workload run
-(``test=workload``, seed 1, 21.1 us) in func at SS, with activity from a
-simulation without cell delays, so glitch power is left out.
+(``test=workload``, seed 1, 20.2 us, with core_clk at 0.909 ns and the lanes
+at 1,818.2 ps) in func at SS, with activity from a simulation without cell
+delays, so glitch power is left out. At the 1.0 GHz grade the block draws
+less, because all but the leakage and the fixed macro figures scale with the
+clocks.
 
-.. list-table:: Power at SS, R19
+.. list-table:: Power at SS, R25
    :header-rows: 1
 
    * - Group
      - Power
    * - Clock network
-     - 3.32 mW
+     - 3.65 mW
    * - Registers
-     - 8.36 mW
+     - 9.21 mW
    * - Logic
-     - 7.16 mW
+     - 8.12 mW
    * - Macros (estimate)
-     - 42.94 mW
+     - 45.60 mW
    * - Total
-     - 61.78 mW
+     - 66.58 mW
 
 The internal, switching and leakage power that the Liberty views give add up
-to 46.98 mW, of which 1.19 mW is leakage. Sign-off adds the specification's
+to 51.78 mW, of which 1.19 mW is leakage. Sign-off adds the specification's
 fixed macro power of 2.5 mW for each 256x64 macro and 1.2 mW for each
 two-clock macro (14.80 mW), so the macro figure is an estimate.
 
@@ -465,9 +481,9 @@ replace them:
 The block has 16 scan chains. Each lies within one clock domain, so no lockup
 latches are needed. Their lengths and the polarity from ``scan_in`` to
 ``scan_out`` are given below, from the project's scan check on the routed
-netlist (R19).
+netlist (R26).
 
-.. list-table:: Scan chains, R19
+.. list-table:: Scan chains, R26
    :header-rows: 1
 
    * - Chain
@@ -480,7 +496,7 @@ netlist (R19).
      - non-inverting
    * - 4
      - core_clk
-     - 608
+     - 600
      - non-inverting
    * - 5
      - core_clk
@@ -490,13 +506,17 @@ netlist (R19).
      - core_clk
      - 566 each
      - non-inverting
-   * - 8
+   * - 8, 9
      - core_clk
-     - 567
+     - 567 each
      - inverting
-   * - 9 to 11
+   * - 10
      - core_clk
-     - 566 each
+     - 573
+     - inverting
+   * - 11
+     - core_clk
+     - 566
      - non-inverting
    * - 12
      - core_clk
@@ -553,14 +573,12 @@ software must do after each reset alone is given below.
 ===============
 
 The block is larger than the first estimate of about 50,000 placed cells in
-the requirements, which is an estimate of its size and not a target. R19
-synthesized 62,706 cells and placed 69,364 standard cells, with one trigger
-stage, the setting nearest that estimate. 8,287 of the placed cells are
-inverters behind the QN-only scan flops. Release 1.2 lets a register with a
-reset hold its complement where the released cell set allows it, which
-removed 159 cells (R16). The planned size is corrected with these figures in
-the Specification, section 12, and no function was cut. Release 1.2's own
-goals of at most 65,000 placed cells and 9,800 um2 of cells are open.
+the requirements, which is an estimate of its size and not a target. R26
+synthesized 62,705 cells and placed 69,868 standard cells, with one trigger
+stage, the setting nearest that estimate. 8,361 of the placed cells are
+inverters behind the QN-only scan flops, and 2,612 are hold cells. The
+planned size is corrected with these figures in the Specification, section
+12, and no function was cut.
 
 The deskew range depends on the configuration. The ranges stated in the
 Specification, section 6.6, are repeated below for the link's designers.
