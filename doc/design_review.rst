@@ -463,12 +463,12 @@ fault. The findings, their fixes and what covers each are listed below.
      - medium
      - The last repair relied on release 1.1's ECO stage, which release 1.2 retired, and an ECO under its own configuration would need its start database, violations and all, to sign off first.
      - Post-route repair (extraction, setup and hold repair, routing of the changed nets, extraction again) is a stage of the main flow, 9_repair, judged by the block's own configuration.
-     - R23 (the stage's trials), sign-off slack in R24
+     - R23 (the stage's trials), sign-off slack in R24 to R26
    * - S2
      - medium
      - The power goal scaled all of release 1.2's power by 1.1 while the workload kept 500 MHz lanes, so a layout drawing about 70.8 mW at the grade would read 68.3 mW and pass.
      - The workload runs both clocks at the grade (the core period option, and the lane offset option at -90,909 ppm for 1,818.2 ps), and the goal is 67.5 mW: the scaling part of 1.2's power times 1.1 with leakage and the fixed macro figures added, plus 1.1 mW for faster cells.
-     - sign-off bench (every period applied) and goals, power table in R24
+     - sign-off bench (every period applied) and goals in R24 to R26, power table in R25
    * - S3
      - low
      - The first fix aimed at the wire of the release enable path, which is 732 ps of cells in 15 stages and 8 ps of wire.

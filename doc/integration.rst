@@ -134,7 +134,9 @@ release 1.3's speed grade. The same block serves the 1.0 GHz grade (core_clk
 at 1.0 ns, lane clocks at 2.0 ns) without any change: sign-off holds each
 period as the longest allowed, every setup check only gains from a longer
 period, and hold does not depend on the period because no path is
-multicycle or launched on a falling edge. The committed views are written
+multicycle or launched on a falling edge. This follows from the
+constraints, and no separate sign-off ran at the 1.0 GHz periods. The
+committed views are written
 at the grade's periods, so a chip at the 1.0 GHz grade may read them as
 they are, or read the netlist and parasitics with its own clocks. The four lane clocks of one link must come from one
 transmitter and be locked in frequency, with a common offset of up to 200 ppm
