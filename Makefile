@@ -373,14 +373,15 @@ release-build:
 #
 # The draw follows the layout as well as the seed, so the list is chosen again
 # for each layout, and drc-windows fails while a window is unchecked. The list
-# below was chosen on release 1.2's layout from the drawn windows of seeds 1 to
-# 79, in the order of the windows that each adds to the default draw. Together
-# they reach 255 windows, and the other 33 were drawn by none of those seeds.
-# Every seed starts at once with DRC_JOBS cores, so a long list can be run in
-# parts and then listed whole for drc-windows.
+# below was chosen on release 1.3's layout from the drawn windows of seeds 1 to
+# 139, each, while the scans went on, the seed that adds most windows to the
+# default draw and the seeds before it. Together they reach 267 windows, and
+# the other 21 were drawn by none of those seeds. Every seed starts at once
+# with DRC_JOBS cores, so a long list can be run in parts and then listed
+# whole for drc-windows.
 DRC            := $(BUILD)/drc
-DRC_SEEDS      ?= 74 43 33 35 10 29 4 63 6 25 11 2 12 13 34 51 66 1 17 19 21 30 \
-                  39 42 47 65 69 77 79
+DRC_SEEDS      ?= 50 4 6 43 87 33 110 10 42 19 25 97 115 44 84 1 21 23 27 29 30 \
+                  34 35 47 51 63 66 77 81 82 92 102 103 132
 DRC_JOBS       ?= 2
 DRC_SIGNOFF    := $(BUILD)/signoff/astragal_jrx
 DRC_CASE       := tests/cases/drc_windows
