@@ -79,3 +79,21 @@ the figures that the requirements name. The main ones are given below.
      - 1.22%
    * - Workload throughput, release latency
      - 550 sample sets per us, 7 cycles in every release
+
+3 Bad Inputs of the Own Checks
+==============================
+
+``make check-cases`` ran on the same layout and sign-off outputs (those of
+R25). The clock check's bad input, 150 fF more on one core_clk leaf, gave
+79.9 ps of skew on this layout, under the 80 ps limit, so the case was not
+caught. Its load was doubled to 300 fF (146.6 ps of skew), and the run then
+caught every bad input: Gray table (two cases), clocks, SLVT share (two),
+scan chains (two, each caught in the chain order and by the shift),
+four-state reset, worst paths, throughput, sweep (two) and cell classes
+(two).
+
+.. code-block:: text
+
+   case clock_heavy_leaf: caught
+   case worst_paths_stale: caught
+   check-cases: every bad input caught
