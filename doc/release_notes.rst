@@ -1,19 +1,133 @@
 .. ============================================================================
-.. release_notes.rst : Astragal-JRX releases 1.0 to 1.2
+.. release_notes.rst : Astragal-JRX releases 1.0 to 1.3
 .. ============================================================================
 
 =================================
 Astragal-JRX Release Notes
 =================================
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+Release 1.3 is commit 7309655, and it is signed off. It is a faster speed
+grade of release 1.2, with core_clk at 1.1 GHz (0.909 ns) and each rx_clk at
+550 MHz (1.818 ns), so that lanes may run 10% faster while the core still
+takes twice the fastest lane's payload. hclk and scan shift are unchanged.
+The function, the ports, the outline, the pins and the abstract are those of
+release 1.2. Sign-off holds each period as the longest allowed, and no path
+is multicycle or launched on a falling edge, so the layout also meets the
+1.0 GHz grade and replaces release 1.2 as a drop-in at either grade.
+
+The RTL, testbench, reference model and TRIGGER_STAGES are release 1.2's.
+The func constraints take the grade's periods from one setting each, with
+the uncertainties and port budgets kept, and design.json states them. The
+power workload runs the lanes at an offset of -90,909 ppm (1,818.2 ps) and
+the core at 0.909 ns. The flow gained a post-route repair stage (9_repair)
+and sets its threshold voltage recovery at 10% and 6% of the core period.
+The hand-off SDC and Liberty views were rebuilt at the grade, with new
+reference registers for the port budgets.
+
+The release 1.2 flow at the grade's clocks met timing at global route with
+no endpoint below +20 ps (R22), so the closure steps after cell speed were
+not needed. The release's figures against release 1.2 are given below, and
+runs/r25_release_1_3_bars.rst gives them by clock, mode, corner, cell class
+and power group.
+
+.. list-table:: Release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (R19)
+     - Release 1.3 (R26)
+   * - core_clk, rx_clk periods (goals at most 0.909 and 1.818 ns)
+     - 1.0 ns, 2.0 ns
+     - 0.909 ns, 1.818 ns, met
+   * - Placed standard cells (goal at most 71,500)
+     - 69,364
+     - 69,868, met
+   * - Standard-cell area (goal at most 10,150 um2)
+     - 9,857.7 um2
+     - 9,962.1 um2, met
+   * - Power at the workload, both clocks at each release's grade (goal at most 67.5 mW, estimate)
+     - 61.78 mW
+     - 66.58 mW, met
+   * - Setup func SS (at least +20 ps), hold FF (at least +10 ps)
+     - +89.0 ps, +10.2 ps
+     - +65.0 ps, +14.7 ps
+   * - Hold cells, lane inputs and elsewhere
+     - 794 and 1,171
+     - 993 and 1,619
+   * - rx_clk skew, worst lane, SS
+     - 59.7 ps
+     - 54.7 ps
+   * - Static IR drop (estimate)
+     - 1.25%
+     - 1.22%
+
+The runs behind it are listed below. Each is recorded in runs/.
+
+.. list-table:: Runs behind release 1.3
+   :header-rows: 1
+
+   * - Run
+     - What ran
+     - Result
+   * - R22
+     - the release 1.2 flow at the grade's clocks to global route
+     - core_clk +39.3 ps, no endpoint of any clock below +20 ps
+   * - R23
+     - the post-route repair stage with two hold margins, and the recovery
+       thresholds at the grade
+     - 11 ps margin (460 cells against 1,154 at 14 ps) and 91/55 ps kept
+   * - R24
+     - ``make signoff`` from a fresh clone of d8d86ec
+     - SIGNOFF PASS with 30 checks, own checks pass; the worst-path excerpt
+       failed its 2 ps agreement by 0.1 ps, mended at its cause
+   * - R25
+     - ``signoff run --release`` on the layout of R24
+     - SIGNOFF PASS: 31 checks pass, 11 of 11 planted faults caught, record 20 of 20
+   * - R26
+     - ``make signoff`` from a fresh clone of 7309655
+     - SIGNOFF PASS with 30 checks, own checks and the worst-path excerpt pass, 3,902 s
+   * - R27
+     - the drc check alone with further seeds on the 1.3 layout
+     - seeds 50, 4, 6, 43, 87, 33 and 110 ran whole, each passing; with the
+       release bars' run 220 of 288 windows checked, the rest open
+   * - R28
+     - ``make release-build RELEASE=1.2``
+     - every view of 650f3a2 equal; netlists, DEF and SPEF byte-equal to
+       the release build
+
+For integration, the clocks are those of the grade (Integration Notes,
+section 3), the committed constraint and timing views are at the grade's
+periods, and their port budgets count from new reference registers (section
+4). The abstract is unchanged.
+
+The points below are open or weaker in release 1.3.
+
+* DRC of the whole die: 220 of the 288 windows were checked on the release
+  1.3 layout, each run passing; 47 wait on chosen seeds that did not run and
+  21 were drawn by none of seeds 1 to 139 (tb/pending, R27).
+* The hold repair pads endpoints that meet its margin narrowly, so the block
+  holds 2,612 hold cells against 1,965 in release 1.2, and lane 3, whose
+  tree is 35 to 47 ps later at SS than the other lanes', takes 336 of the
+  993 on the lane inputs.
+* The macros' power is their typical view plus the specification's fixed
+  figures (14.8 mW), which do not scale with the clock, so power and IR drop
+  are estimates.
+
+2 Release 1.2
 =============
 
 Release 1.2 is commit 650f3a2. It has the function of release 1.1 in a new
 implementation at the same outline, pins, pin order and macro places, with
-area and power recovered. It is released as open: its ``make signoff`` from a
-fresh clone (R19) passed every check but the goals, which failed only on the
-two goals of its own that tb/pending holds, and every own check passed.
+area and power recovered. It was released as open: its ``make signoff`` from a
+fresh clone (R19) passed every check but the goals, which failed only on two
+goals of its own, and every own check passed. Release 1.3 does not carry
+those goals, because its job is speed, so their rows left tb/pending when its
+configuration's goals changed. They stay recorded as missed in this section.
+``make release-build RELEASE=1.2`` builds release 1.2 again from its commit
+(R28).
 
 The sources are release 1.1's, with the patches of the ECO folded into rtl/,
 tb/ and model/. The testbench and reference model are those of the sign-off
@@ -106,7 +220,7 @@ The points below are open or weaker in release 1.2.
   1.2 layout, each run passing; 20 wait on chosen seeds that did not run and
   33 were drawn by no seed scanned (tb/pending, R21).
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 The files and make targets named in this section are those of commit 8cdae2d.
@@ -169,7 +283,7 @@ layout. The netlist, SPEF and GDS of release 1.1 are built into
 build/eco/handoff by ``make eco-handoff``.
 
 The points below are open or weaker in release 1.1, beside those of release
-1.0 in section 6.
+1.0 in section 7.
 
 * The release bars (``--release``) were not run on the ECO configuration.
 * No endpoint failed after the ECO's incremental route, so its repair step,
@@ -181,7 +295,7 @@ The points below are open or weaker in release 1.1, beside those of release
   as a change, so the fill is not listed there as the ECO review planned
   (Design Review, section 7).
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 of astragal_jrx is commit d58e10e, the flat ASAP7 block with
@@ -212,7 +326,7 @@ The runs behind it are listed below. Each is recorded in runs/.
        commit ede9de9
      - 1,000 of 1,000 sessions pass, every release at 7 core cycles
 
-4 What Is Delivered in Release 1.0
+5 What Is Delivered in Release 1.0
 ==================================
 
 The deliverables of the requirements and where they stand are given below.
@@ -234,7 +348,7 @@ The deliverables of the requirements and where they stand are given below.
    * - Specification, interface, integration notes, design review
      - doc/
 
-5 What Is Closed in Release 1.0
+6 What Is Closed in Release 1.0
 ===============================
 
 Release 1.0 is signed off. A clean ``make signoff`` of d58e10e ended in SIGNOFF
@@ -297,7 +411,7 @@ gave 62,672 to 64,075 cells (R10). None was carried to layout, because none
 lowered the count by more than 140 cells and the lowest lets equal registers
 merge, which the synchronizers must not allow.
 
-6 What Stays Open in Release 1.0
+7 What Stays Open in Release 1.0
 ================================
 
 The points below stay open as limits of the release.

@@ -234,6 +234,51 @@ and fill.
      - 0
      - 70,569 to 69,868
      - hold margin 11 ps and thresholds 91/55 ps kept
+   * - R24 release 1.3 run, first
+     - make signoff of commit d8d86ec, clean clone
+     - +65.0
+     - 0
+     - +14.7 (FF)
+     - 25 gcell edges over the reserve, none over tracks
+     - 0
+     - 69,868, 9,962 um2, 51.1%
+     - SIGNOFF PASS, 30 checks; own checks pass; worst-path excerpt failed its 2 ps agreement by 0.1 ps and was mended at its cause
+   * - R25 release 1.3 bars
+     - signoff --release on the layout of R24
+     - +65.0
+     - 0
+     - +14.7 (FF)
+     - n/a
+     - 0
+     - 69,868, 9,962 um2, 51.1%
+     - SIGNOFF PASS, 31 checks, 11 of 11 planted faults, record 20 of 20
+   * - R26 release 1.3 run
+     - make signoff of commit 7309655, clean clone
+     - +65.0
+     - 0
+     - +14.7 (FF)
+     - 25 gcell edges over the reserve, none over tracks
+     - 0
+     - 69,868, 9,962 um2, 51.1%
+     - SIGNOFF PASS, 30 checks; own checks and worst-path excerpt pass; make signoff exit 0 in 3,902 s
+   * - R27 DRC of the whole die
+     - drc check alone with further seeds on the 1.3 layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 7 seeds pass; with the release bars' run 220 of 288 windows checked, 68 open (47 on chosen seeds not run, 21 drawn by none of 140 scans)
+   * - R28 release 1.2 rebuilt
+     - make release-build RELEASE=1.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 69,364 (the R19 layout)
+     - every view of 650f3a2 equal; netlists, DEF and SPEF byte-equal, GDS layout-equal
 
 2 RTL Freeze
 ============
