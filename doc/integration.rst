@@ -620,3 +620,59 @@ accept:
 * Capture entries never written since power-up drain as unknown data.
 * The macros' figures are estimates (section 7), and the GDS holds them as
   empty cells.
+
+11 Building the Block
+=====================
+
+Every view and figure in these notes is rebuilt from the repository by make
+with the installed tools (tools/README.rst names them and the step that
+each runs). ``make help`` lists the targets, and what each does is given
+below. Every target writes into build/, which is never committed.
+
+.. list-table:: Make targets
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make ci``
+     - the test command of CI (``.ci/run`` calls it): sign-off lock, design,
+       bench, coverage and mutants, unit testbenches, synthesis with the
+       register polarity step, the flow through placement, the placed-design
+       and floorplan checks, equivalence of the placed netlist with the RTL in
+       two steps, and ``signoff run --early``
+   * - ``make signoff``
+     - the release run: synthesis, every layout stage (the post-route repair
+       among them), GDS and hand-off views, the whole ``signoff run
+       --record``, ``make checks`` and ``make worst-paths``, each logged in
+       build/release
+   * - ``make unit``, ``make bench``, ``make sweep``
+     - unit testbenches, the twelve runs of the top-level testbench, and the
+       constant-latency sweep (``SESSIONS=N``)
+   * - ``make model``
+     - the Murphi models of lane alignment and release (outside CI)
+   * - ``make synth``, ``make polarity``, ``make layout``, ``make gds``, ``make handoff``, ``make views``
+     - synthesis, the register polarity step, the layout stages to the routed
+       database, the GDS, the hand-off views in build/handoff, and their copy
+       into views/
+   * - ``make polarity-check``
+     - the polarity step judged alone before layout: sign-off's equiv, rtl,
+       structure and crossings on the linked netlist, and the equivalence
+       proof against the RTL
+   * - ``make checks``, ``make check-cases``
+     - the project's own checks (Gray table, clocks, SLVT, scan shift,
+       four-state reset) and the bad inputs each is seen to fail on, the
+       bench's throughput and sweep cases and the cell-class cases included
+   * - ``make worst-paths``, ``make picture``, ``make cell-classes``
+     - the worst-path excerpt in runs/worst_paths.rst, the routed and
+       placement pictures in doc/, and the placed cells, area and power by
+       class of a routed DEF and its sign-off run
+   * - ``make release-build RELEASE=1.0``, ``1.1`` or ``1.2``
+     - an earlier release built from its own commit into build/releases/,
+       with its views compared with those of that commit
+   * - ``make drc-seeds``, ``make drc-windows``
+     - the drc check alone with further seeds (``DRC_SEEDS``), and the list
+       of the die's windows with the runs that checked each (outside ``make
+       signoff``)
+   * - ``make fault-netlist``
+     - a fresh synthesis linked and written over the layout's final DEF, for a
+       planted crossing fault in the copy that the sign-off faults check makes

@@ -16,20 +16,61 @@ takes twice the fastest lane's payload. hclk and scan shift are unchanged.
 The function, the ports, the outline, the pins and the abstract are those of
 release 1.2. Sign-off holds each period as the longest allowed, and no path
 is multicycle or launched on a falling edge, so the layout also meets the
-1.0 GHz grade and replaces release 1.2 as a drop-in at either grade.
+1.0 GHz grade and replaces release 1.2 as a drop-in at either grade. No
+separate sign-off ran at the 1.0 GHz periods.
 
-The RTL, testbench, reference model and TRIGGER_STAGES are release 1.2's.
-The func constraints take the grade's periods from one setting each, with
-the uncertainties and port budgets kept, and design.json states them. The
-power workload runs the lanes at an offset of -90,909 ppm (1,818.2 ps) and
-the core at 0.909 ns. The flow gained a post-route repair stage (9_repair)
-and sets its threshold voltage recovery at 10% and 6% of the core period.
-The hand-off SDC and Liberty views were rebuilt at the grade, with new
-reference registers for the port budgets.
+``make signoff`` from a fresh clone of 7309655 with an empty build/ ended in
+SIGNOFF PASS with 30 checks passed (R26), and the release bars on the same
+layout ended in SIGNOFF PASS with 31 checks passed, all eleven planted faults
+caught and the record 20 of 20 (R25). The commits after 7309655 change run
+records, documents, tool notes, the seed list of ``make drc-seeds`` and the
+clock check's bad input of ``make check-cases``, and none of them changes
+what ``make signoff`` builds or judges.
 
-The release 1.2 flow at the grade's clocks met timing at global route with
-no endpoint below +20 ps (R22), so the closure steps after cell speed were
-not needed. The release's figures against release 1.2 are given below, and
+1.1 Changes
+-----------
+
+Release 1.3 keeps the RTL, testbench, reference model and TRIGGER_STAGES of
+release 1.2, and the locked testbench and model still hold. The changes are
+listed below.
+
+* Constraints (R22). The func SDC takes each period from one setting
+  (core_clk 909 ps, each rx_clk 1,818 ps, hclk 4,000 ps), and the
+  uncertainties stay at 30, 60 and 120 ps setup and 10 ps hold, above 3% of
+  the grade's periods. The port budgets are unchanged, so the stream outputs
+  keep 429 ps of a core cycle after their 450 ps of output delay. design.json
+  states the grade's periods, and the power workload runs the lanes at
+  -90,909 ppm (1,818.2 ps) with the core at 0.909 ns, so both clocks of the
+  workload are at the grade and sign-off's bench check sees every stated
+  period applied.
+* Post-route repair (R23). A stage of the main flow, 9_repair, reads the
+  routed layout with each corner's extracted parasitics, repairs setup (20 ps
+  margin) and hold (11 ps), routes again only the nets whose pins, cells or
+  places changed (921 in release 1.3) and extracts again. It added 453 hold
+  cells. The finish is now 10_finish.
+* Threshold voltage recovery at global route at 10% and 6% of the core
+  period (91 and 55 ps, from 100 and 60 ps), which returns 1,111 cells to
+  RVT.
+* The hand-off SDC and Liberty views are rebuilt from the 1.3 layout at the
+  grade's periods, with new reference registers for the port budgets
+  (Integration Notes, section 4). The abstract is the same file.
+* The goals of the sign-off configuration are the grade's periods, at most
+  71,500 placed cells, at most 10,150 um2 of standard cells and at most
+  67.5 mW at the workload. The cell and area bounds are release 1.2's
+  figures plus 3%. The power bound is the part of release 1.2's power that
+  scales with the clocks, times 1.1, with leakage and the fixed macro
+  figures added, plus 1.1 mW for faster cells.
+
+The release 1.2 flow at the grade's clocks already met timing at global
+route (+39.3 ps, no endpoint of any clock below +20 ps, R22), because its own
+timing repair kept the critical cones fast. The later closure steps of the
+plan (placement for the crossbar buses, clock latency on purpose, an RTL
+change) therefore had no path to answer and were not taken.
+
+1.2 Figures
+-----------
+
+The release's figures against release 1.2 are given below.
 runs/r25_release_1_3_bars.rst gives them by clock, mode, corner, cell class
 and power group.
 
@@ -57,14 +98,41 @@ and power group.
    * - Hold cells, lane inputs and elsewhere
      - 794 and 1,171
      - 993 and 1,619
+   * - LVT, SLVT cells (SLVT share)
+     - 750, 132 (0.2%)
+     - 865, 102 (0.1%)
+   * - core_clk skew and insertion, SS
+     - 23.2 ps, 207.7 ps
+     - 31.5 ps, 205.5 ps
    * - rx_clk skew, worst lane, SS
      - 59.7 ps
      - 54.7 ps
+   * - Gray bit and spread, worst at SS
+     - 170.8 ps, 27.8 ps
+     - 185.6 ps, 23.9 ps
+   * - Flag read, worst at SS
+     - 468.1 ps
+     - 464.5 ps
    * - Static IR drop (estimate)
      - 1.25%
      - 1.22%
 
-The runs behind it are listed below. Each is recorded in runs/.
+The whole sign-off of R26 passed 30 checks: setup, hold, electrical, clocks,
+crossings, structure, DRC (the sampled windows), LVS, IR, gatesim, bench,
+coverage, mutants, equivalence to the synthesized netlist and to the RTL,
+the goals and the committed views among them. The project's own checks
+(``make checks``: Gray table, clocks, SLVT share, scan shift through all 16
+chains, four-state reset simulation) and the worst-path excerpt pass on the
+same layout, and each was seen to fail on a bad input (``make check-cases``).
+On this layout the clock case's extra load of 150 fF left the skew at
+79.9 ps, under the 80 ps limit, so the load was doubled to 300 fF, and then
+every bad input was caught (R26). The mutants check caught 26 of 30, the same
+four survivors as in release 1.2.
+
+1.3 Runs
+--------
+
+The runs behind the release are listed below. Each is recorded in runs/.
 
 .. list-table:: Runs behind release 1.3
    :header-rows: 1
@@ -90,31 +158,111 @@ The runs behind it are listed below. Each is recorded in runs/.
      - ``make signoff`` from a fresh clone of 7309655
      - SIGNOFF PASS with 30 checks, own checks and the worst-path excerpt pass, 3,902 s
    * - R27
-     - the drc check alone with further seeds on the 1.3 layout
-     - seeds 50, 4, 6, 43, 87, 33 and 110 ran whole, each passing; with the
-       release bars' run 220 of 288 windows checked, the rest open
+     - the drc check alone with further seeds on the 1.3 layout: 140 draws
+       read, 34 seeds chosen, the first seven run whole
+     - each run passing; with the release bars' run 220 of 288 windows checked
    * - R28
      - ``make release-build RELEASE=1.2``
      - every view of 650f3a2 equal; netlists, DEF and SPEF byte-equal to
        the release build
+
+1.4 Worst Paths
+---------------
+
+The worst paths of the released layout are excerpted in runs/worst_paths.rst
+(generated by ``make worst-paths`` inside ``make signoff``). The worst setup
+path of core_clk runs from lane 3's buffer read data (``rd_data[4]``) into
+the CRC of its lane datapath (``crc_running[11]``), +65.0 ps at func SS, set
+by its 11 stages of logic over 38 um (6 ps of wire). Release 1.2's worst
+path, the release enable from one lane's ``has_data`` to another lane's
+``head_flags``, keeps its faster cells at the grade and is no longer the
+worst. Every other clock has 500 ps or more. The tightest three are hold
+paths at FF, given below with the next change for each.
+
+.. list-table:: Tightest paths
+   :header-rows: 1
+
+   * - Path
+     - Slack
+     - What limits it
+     - Next change
+   * - ``g_lane[3].u_ebuf.rd_data[4]`` to ``rd_data[6]`` SI, scan link, hold at FF, both modes
+     - +14.7 ps
+     - a direct wire of 2 um with no skew
+     - a hold margin for scan links above the repair's 11 ps
+   * - ``haddr[11]`` to ``u_ahb_regs.data_word[9]``, AHB input at the clock edge, hold at FF
+     - +14.8 ps
+     - 3 stages over 7 um against the mean hclk arrival
+     - none needed; the budget's early edge is the clock edge
+   * - ``g_lane[0].u_lane_rx.wr_data[46]`` to ``wr_data[37]`` SI, scan link, hold at FF
+     - +15.6 ps
+     - a direct 1 um wire with 1 ps of skew
+     - the same scan-link hold margin
+
+The lane input registers of each lane sit on their early branch at about
+51 ps of clock latency at FF against 71 ps or more for the rest of the lane
+(paths 11 and 12 of the excerpt), and no lane input path is among the worst
+hold paths.
+
+1.5 DRC of the Whole Die
+------------------------
+
+Sign-off DRC checks a draw of 58 of the die's 288 windows, and the draw
+depends on the layout as well as the seed. On the release 1.3 layout the
+draws of the default seed and seeds 1 to 139 were read, which together reach
+267 windows, and the seeds that add most were chosen (``DRC_SEEDS`` holds
+all 34, best first). Seeds 50, 4, 6, 43, 87, 33 and 110 were run whole, each
+passing, and with the release bars' run they checked 220 of the 288 windows
+(``make drc-windows``, which fails while a window is unchecked, 8 of 8 runs
+usable). Of the other 68, 47 are drawn by chosen seeds that were not run and
+21 were drawn by no seed scanned, 14 of them over a macro. Six earlier whole
+runs of the same seeds also passed, but were given the layout by a path
+outside the checkout, so their reports hold no hash of it and ``make
+drc-windows`` does not count them (R27).
+
+1.6 Integration
+---------------
 
 For integration, the clocks are those of the grade (Integration Notes,
 section 3), the committed constraint and timing views are at the grade's
 periods, and their port budgets count from new reference registers (section
 4). The abstract is unchanged.
 
+1.7 Open and Weaker Points
+--------------------------
+
 The points below are open or weaker in release 1.3.
 
 * DRC of the whole die: 220 of the 288 windows were checked on the release
-  1.3 layout, each run passing; 47 wait on chosen seeds that did not run and
-  21 were drawn by none of seeds 1 to 139 (tb/pending, R27).
+  1.3 layout, each run passing; 47 are drawn by chosen seeds that were not
+  run and 21 by none of seeds 1 to 139 (tb/pending, R27).
 * The hold repair pads endpoints that meet its margin narrowly, so the block
-  holds 2,612 hold cells against 1,965 in release 1.2, and lane 3, whose
-  tree is 35 to 47 ps later at SS than the other lanes', takes 336 of the
-  993 on the lane inputs.
-* The macros' power is their typical view plus the specification's fixed
-  figures (14.8 mW), which do not scale with the clock, so power and IR drop
-  are estimates.
+  holds 2,612 hold cells against 1,965 in release 1.2. Lane 3 takes 336 of
+  the 993 on the lane inputs against 217 to 220 for the others, because its
+  tree reaches its latest register 35 to 47 ps later at SS (173.2 ps of
+  insertion). rx_clk3's skew is 54.7 ps at SS, within the 80 ps target, and
+  its setup slack of +505.1 ps is the least of the lanes.
+* The register polarity step complements 125 registers. The proof of
+  sign-off paired no complemented register without a reset, so the other
+  candidates keep their polarity (R16).
+* CI's equivalence step proves the placed netlist in two steps (the polarity
+  step's netlist against the RTL, then the placed netlist against that one
+  register by register), because one free match of the placed netlist
+  against the RTL gave no answer (R19).
+* Sign-off's rtl check proves all but 47 of 33,891 compare points, the CRC
+  registers of the lane datapaths, which rest on 20,000 random cycles, as in
+  release 1.2.
+* The deskew range with every lane on its own random phase and word boundary
+  is one word below the range that the limits run measures at E = 2 and 3, so
+  the stated ranges are 26 and 42 words (review finding A7). The requirement
+  of 40 words is met from the ILAS in 8b/10b and at E of 3 or more in
+  64b/66b, and not at E = 1 or 2.
+* The macros have typical-only views, so their paths, power and IR drop are
+  estimates. Their fixed figures of the limits (14.8 mW) do not scale with
+  the clock.
+* Four mutant survivors (0, 1, 23 and 27) are caught by unit testbenches
+  only, which the mutants check does not count (Design Review, section 5).
+  They are the same at the grade's clock ratio.
 
 2 Release 1.2
 =============
@@ -126,8 +274,6 @@ fresh clone (R19) passed every check but the goals, which failed only on two
 goals of its own, and every own check passed. Release 1.3 does not carry
 those goals, because its job is speed, so their rows left tb/pending when its
 configuration's goals changed. They stay recorded as missed in this section.
-``make release-build RELEASE=1.2`` builds release 1.2 again from its commit
-(R28).
 
 The sources are release 1.1's, with the patches of the ECO folded into rtl/,
 tb/ and model/. The testbench and reference model are those of the sign-off
@@ -203,9 +349,46 @@ The runs behind it are listed below. Each is recorded in runs/.
 For integration, the function, the ports and the abstract are those of
 release 1.1. The constraint and timing views are rebuilt (views/), and their
 port budgets count from new reference registers (Integration Notes, section
-4). Releases 1.0 and 1.1 are built again from their commits by ``make
-release-build`` (R17), and their sign-off rests on R11, R12 and R14, because
-the sign-off lock now holds the 1.1 testbench.
+4).
+
+The two goals that release 1.2 missed are recorded below with their best
+figures, the three attempts at each and what limits them.
+
+.. list-table:: Goals that release 1.2 missed
+   :header-rows: 1
+
+   * - Goal
+     - Best figure (R19)
+     - Attempts
+     - What limits it
+   * - placed cells, at most 65,000
+     - 69,364 (release 1.1: 70,869)
+     - register polarity (R16), the lane input registers on an early clock branch (R18), tie sharing with the macro clock and tree skew trials (R18)
+     - 10,882 registers with 8,287 inverters behind QN, of which the released cell set's twins can absorb few and the proof pairs only those of registers with a reset; about 1,170 hold cells at the macro inputs and scan links
+   * - standard-cell area, at most 9,800 um2
+     - 9,857.7 um2 (release 1.1: 9,980.1)
+     - the same three, and the router's own power recovery, which changed no cell (R18)
+     - the scan flops are 40% of the cell area, and synthesis maps the logic at the smallest sizes already
+
+DRC of the whole die on the release 1.2 layout reached 235 of the 288
+windows, each run passing: the release sign-off run and 13 chosen seeds,
+with 20 windows left on chosen seeds that were not run and 33 drawn by none
+of seeds 1 to 79 (R21). ``make release-build RELEASE=1.2`` rebuilt release
+1.2 from its commit with its five views byte-equal to those it committed,
+and with netlists, DEF and SPEF byte-equal and the GDS layout-equal to the
+release sign-off build (R28).
+
+``make release-build RELEASE=1.0`` (commit d58e10e), ``RELEASE=1.1`` (commit
+8cdae2d) or ``RELEASE=1.2`` (commit 650f3a2) checks the commit out into
+build/releases/, runs that commit's own targets for the GDS and hand-off
+views (for 1.1 also its ECO targets on the routed 1.0 database), and
+compares the built views with those the commit holds. All three rebuilt with
+every view equal, and with netlists, DEF and SPEF byte-equal and GDS
+layout-equal to the earlier builds of the same commits (R17, R28). Their
+sign-off is not repeated, because the sign-off lock now holds the 1.1
+testbench, which the 1.0 sources do not match, and the grade's constraints
+and goals are not theirs. The sign-off of release 1.0 rests on R11 and R12,
+that of release 1.1 on R14, and release 1.2's open verdict on R19 and R20.
 
 The points below are open or weaker in release 1.2.
 
@@ -217,8 +400,8 @@ The points below are open or weaker in release 1.2.
 * CI proves the placed netlist against the RTL in two steps, because the one
   free match of the placed netlist gave no answer.
 * DRC of the whole die: 235 of the 288 windows were checked on the release
-  1.2 layout, each run passing; 20 wait on chosen seeds that did not run and
-  33 were drawn by no seed scanned (tb/pending, R21).
+  1.2 layout, each run passing; 20 wait on chosen seeds that were not run
+  and 33 were drawn by no seed scanned (R21).
 
 3 Release 1.1
 =============

@@ -1053,6 +1053,29 @@ the comma search or the shifter, which holds that much at FF. A branch that
 would land more than 60 ps before the lane's latest register at SS takes a
 weaker root, which keeps 20 ps of the 80 ps skew target for the routed wires.
 
+11.4 Placement
+--------------
+
+The placement of release 1.3 is shown below with each unit's cells in a
+colour of their own, the macros outlined and named and the pin groups
+marked. scripts/placement_units.tcl gives every cell the unit of the named
+registers that it feeds, so the units of the logic cells are estimates.
+
+.. image:: placement.png
+   :width: 560
+   :alt: placement of astragal_jrx coloured by unit
+
+The placement follows the data flow of section 11.1 in its main order. The
+four lane front ends fill their west slices in lane order, the buffer logic
+sits around the two buffer macro columns, the release logic lies between
+the four read sides, the lane datapaths and gearboxes fill the lower
+middle, the register file holds its fenced place at the north centre with
+the crossing shadows around it, the crossbar takes the east middle, trigger
+and capture fill the channels between the capture macros, and the output
+registers form a column at the east edge. The lane datapaths lie on a
+diagonal in the lower middle rather than in four slices, because the
+register file and the crossing shadows take the north centre.
+
 12 Sizes and Margins
 ====================
 

@@ -12,13 +12,14 @@ into 24 columns and 12 rows of 9.79 x 9.88 um, and windows are named below by
 column and row from the lower-left corner. The draw depends on the layout as
 well as the seed, so the seeds chosen on release 1.0's layout were not reused.
 On the release 1.2 layout the draws of the default seed and of seeds 1 to 79
-were read, seeds were chosen by the windows that each adds, and the best of
-them were run whole for as long as the time allowed.
+were read, seeds were chosen by the windows that each adds, and the best
+thirteen of them were run whole.
 
 Thirteen of the chosen seeds ran whole besides the release sign-off run, and
 every run passed. Together they checked 235 of the 288 windows. Of the 53
-windows left, 20 are drawn by chosen seeds that did not run in the time, and
-33 were drawn by no seed scanned.
+windows left, 20 are drawn by chosen seeds that were not run, because each
+takes about 40 minutes at two cores and the release was landed first, and 33
+were drawn by no seed scanned.
 
 1 Layout
 ========
@@ -266,11 +267,11 @@ row from the top, how many runs checked each window (. for none).
 =====================
 
 The 53 windows that no run checked fall into two groups. The 16 chosen seeds
-that did not run would check 20 of them, as the table below gives in the order
+that were not run would check 20 of them, as the table below gives in the order
 of the list. ``make drc-seeds`` with those seeds, followed by ``make
 drc-windows``, checks them.
 
-.. list-table:: Unchecked windows drawn by a chosen seed that did not run
+.. list-table:: Unchecked windows drawn by a chosen seed that was not run
    :header-rows: 1
 
    * - Seed

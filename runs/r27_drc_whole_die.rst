@@ -13,12 +13,14 @@ column and row from the lower-left corner. The draw depends on the layout as
 well as the seed, so the seeds chosen on release 1.2's layout (R21) were not
 reused. On the release 1.3 layout the draws of the default seed and of seeds
 1 to 139 were read, seeds were chosen by the windows that each adds, and the
-best of them were run whole for as long as the session allowed.
+seven best of them were run whole.
 
 Seven of the chosen seeds ran whole besides the release bars' run, and every
 run passed. Together they checked 220 of the 288 windows. Of the 68 windows
-left, 47 are drawn by chosen seeds that did not run in the time, and 21 were
-drawn by no seed scanned.
+left, 47 are drawn by the other 27 chosen seeds, which were not run here
+because a seed takes about 40 minutes at two cores and the release was
+landed first, and 21 were drawn by no seed scanned. The 27 seeds were run in
+R29.
 
 1 Layout
 ========
@@ -144,8 +146,9 @@ stopped. Their reports record no hash of a layout outside the checkout, so
 counted. The seeds were then run again, seven at once at two cores each,
 with the layout given through a link inside the checkout (``-D
 flow=build/flow13``), and each report holds the DEF's and the GDS's hash.
-Seeds started only while a run could end in the session, so 7 of the 34
-ran. The release bars' run (R25) stands for the default seed. The result
+Seven of the 34 were run, at once, and no further seed was started, because
+the release was landed before another 40-minute run could end. The release
+bars' run (R25) stands for the default seed. The result
 lines are given below.
 
 .. code-block:: text
