@@ -373,15 +373,18 @@ release-build:
 #
 # The draw follows the layout as well as the seed, so the list is chosen again
 # for each layout, and drc-windows fails while a window is unchecked. The list
-# below was chosen on release 1.3's layout from the drawn windows of seeds 1 to
-# 139, each, while the scans went on, the seed that adds most windows to the
-# default draw and the seeds before it. Together they reach 267 windows, and
-# the other 21 were drawn by none of those seeds. Every seed starts at once
-# with DRC_JOBS cores, so a long list can be run in parts and then listed
-# whole for drc-windows.
+# below was chosen on release 1.3's layout. Its first 34 seeds came from the
+# drawn windows of seeds 1 to 139: each, while the scans went on, the seed
+# that adds most windows to the default draw and the seeds before it (R27).
+# The rest came from seeds 140 to 261: each, while the scans went on, a seed
+# that draws a window that no seed before it in the list draws (R29).
+# Together they reach 279 windows, and the other 9 were drawn by none of
+# those seeds. Every seed starts at once with DRC_JOBS cores, so a long list
+# can be run in parts and then listed whole for drc-windows.
 DRC            := $(BUILD)/drc
 DRC_SEEDS      ?= 50 4 6 43 87 33 110 10 42 19 25 97 115 44 84 1 21 23 27 29 30 \
-                  34 35 47 51 63 66 77 81 82 92 102 103 132
+                  34 35 47 51 63 66 77 81 82 92 102 103 132 \
+                  143 145 152 156 166 168 180 199 229 237 242 243
 DRC_JOBS       ?= 2
 DRC_SIGNOFF    := $(BUILD)/signoff/astragal_jrx
 DRC_CASE       := tests/cases/drc_windows

@@ -165,6 +165,11 @@ The runs behind the release are listed below. Each is recorded in runs/.
      - ``make release-build RELEASE=1.2``
      - every view of 650f3a2 equal; netlists, DEF and SPEF byte-equal to
        the release build
+   * - R29
+     - the drc check alone on the 1.3 layout: 122 further draws read, the
+       default seed and 45 of the 46 chosen seeds run whole
+     - each run passing; 278 of 288 windows checked, 1 on chosen seed 243
+       not run, 9 drawn by no seed
 
 1.4 Worst Paths
 ---------------
@@ -207,18 +212,26 @@ hold paths.
 1.5 DRC of the Whole Die
 ------------------------
 
-Sign-off DRC checks a draw of 58 of the die's 288 windows, and the draw
-depends on the layout as well as the seed. On the release 1.3 layout the
-draws of the default seed and seeds 1 to 139 were read, which together reach
-267 windows, and the seeds that add most were chosen (``DRC_SEEDS`` holds
-all 34, best first). Seeds 50, 4, 6, 43, 87, 33 and 110 were run whole, each
-passing, and with the release bars' run they checked 220 of the 288 windows
-(``make drc-windows``, which fails while a window is unchecked, 8 of 8 runs
-usable). Of the other 68, 47 are drawn by chosen seeds that were not run and
-21 were drawn by no seed scanned, 14 of them over a macro. Six earlier whole
-runs of the same seeds also passed, but were given the layout by a path
-outside the checkout, so their reports hold no hash of it and ``make
-drc-windows`` does not count them (R27).
+Sign-off DRC checks a draw of 58 of the die's 288 windows, a fifth of them,
+and the draw depends on the layout as well as the seed. On the release 1.3
+layout the draws of the default seed and seeds 1 to 139 reach 267 windows
+(R27), and the scans of seeds 140 to 261 drew 12 more (R29). The default
+seed and 45 of the 46 seeds chosen from them (``DRC_SEEDS``) were each run
+whole, and every run passed. Together they checked 278 of the 288 windows
+(``make drc-windows``, which fails while a window is unchecked, 46 of 46
+runs usable, R29). Seed 243, chosen last for the one window that it alone
+draws, was not run, because its run could not have ended before this
+hand-off was landed.
+
+The other nine windows were drawn by none of the 261 seeds. The draw takes
+a window the more often the more logic cells it holds: in the scans of R29
+a window of 400 to 499 logic cells was drawn by about one seed in three, and
+a window with none by about one in a hundred. None of the nine holds more
+than eight logic cells: five lie over the capture memories, one over lane
+0's buffer memory, one partly over a capture memory, and two are mostly
+fill on the die's east side. Further seeds would draw them at about that
+rate; each window checked costs one more whole run of about 45 minutes at
+two cores.
 
 1.6 Integration
 ---------------
@@ -233,9 +246,10 @@ periods, and their port budgets count from new reference registers (section
 
 The points below are open or weaker in release 1.3.
 
-* DRC of the whole die: 220 of the 288 windows were checked on the release
-  1.3 layout, each run passing; 47 are drawn by chosen seeds that were not
-  run and 21 by none of seeds 1 to 139 (tb/pending, R27).
+* DRC of the whole die: 278 of the 288 windows were checked on the release
+  1.3 layout, each run passing; one more is drawn by chosen seed 243, which
+  was not run, and the other nine, seven of them over a macro, were drawn
+  by none of the 261 seeds scanned (tb/pending, R29).
 * The hold repair pads endpoints that meet its margin narrowly, so the block
   holds 2,612 hold cells against 1,965 in release 1.2. Lane 3 takes 336 of
   the 993 on the lane inputs against 217 to 220 for the others, because its

@@ -279,6 +279,15 @@ and fill.
      - n/a
      - 69,364 (the R19 layout)
      - every view of 650f3a2 equal; netlists, DEF and SPEF byte-equal, GDS layout-equal
+   * - R29 DRC of the whole die
+     - drc check alone on the 1.3 layout: the default seed and 45 of the 46 chosen seeds run whole, seeds 140 to 261 scanned
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 46 runs pass; 278 of 288 windows checked, 10 open (1 on chosen seed 243 not run, 9 drawn by none of 261 seeds)
 
 2 RTL Freeze
 ============
