@@ -138,11 +138,13 @@ multicycle or launched on a falling edge. This follows from the
 constraints, and no separate sign-off ran at the 1.0 GHz periods. The
 committed views are written
 at the grade's periods, so a chip at the 1.0 GHz grade may read them as
-they are, or read the netlist and parasitics with its own clocks. The four lane clocks of one link must come from one
-transmitter and be locked in frequency, with a common offset of up to 200 ppm
-from nominal. core_clk must be faster than every lane clock and at least three
-times as fast as hclk. A lane clock slower than about 8 MHz needs a larger
-watchdog setting (Specification, section 6.7).
+they are, or read the netlist and parasitics with its own clocks. The four
+lane clocks of one link must come from one transmitter and be locked in
+frequency, with a common offset of up to 200 ppm from nominal. core_clk must
+be at least 1.999 times as fast as every lane clock (twice, less a 200 ppm
+lane offset) and at least three times as fast as hclk. A lane clock slower
+than about 8 MHz needs a larger watchdog setting (Specification, section
+6.7).
 
 The clock trees of the released layout are given below (R26). Skew and
 insertion come from the project's clock check on the routed layout without

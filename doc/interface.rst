@@ -411,7 +411,8 @@ The capture states are given below.
      - draining
      - none
 
-``irq`` is high in the cycle after any bit of ``IRQSTAT & IRQEN`` is set.
+``irq`` is registered from ``IRQSTAT & IRQEN``, so it follows them one hclk
+cycle late.
 
 6 Configuration
 ===============
@@ -480,7 +481,7 @@ resource is given below.
    * - Requests
      - Outcome
    * - Write to LINK, ALIGN, TRIGCTL, XBAR, TVAL or TMASK while its apply is pending
-     - ERROR response, and the register keeps its value. LINK is refused while either apply is pending. A write whose address phase meets the data phase of the APPLY write is refused too.
+     - ERROR response, and the register keeps its value. LINK is refused while either apply is pending. A write whose address phase meets the data phase of an APPLY write that sends it is refused too.
    * - APPLY write while any apply is pending
      - One wait state. Then ERROR and nothing sent if an apply that it writes is pending, otherwise OKAY and sent.
    * - APPLY lanes and APPLY core in one write
@@ -516,7 +517,7 @@ resource is given below.
    * - Force while not armed (idle, triggered, frozen or draining)
      - Ignored.
    * - Force in the cycle in which a set advances the trigger sequence
-     - The force triggers, and the stage does not advance.
+     - The force triggers, and neither the set compared nor the set decided in the cycle that the force reaches the core advances the stage.
    * - Drain while not frozen
      - Ignored.
    * - Trigger condition while not armed

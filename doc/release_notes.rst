@@ -1,12 +1,45 @@
 .. ============================================================================
-.. release_notes.rst : Astragal-JRX releases 1.0 to 1.4
+.. release_notes.rst : Astragal-JRX releases 1.0 to 1.5
 .. ============================================================================
 
 =================================
 Astragal-JRX Release Notes
 =================================
 
-1 Release 1.4
+1 Release 1.5
+=============
+
+Release 1.5 is release 1.4 with corrected documents. It changes no RTL,
+constraint, script or view, so its layout, sign-off (R31) and CI figures
+are those of release 1.4 (section 2). The corrections are given below.
+
+* Clock rule (Specification, section 2.1, and Integration Notes, section 3).
+  core_clk must be at least 1.999 times as fast as every lane clock (twice,
+  less a 200 ppm lane offset) and at least three times as fast as hclk. The
+  earlier rule allowed any core_clk faster than the lanes, while the stated
+  deskew ranges were found at twice the lanes. The derivations of the run
+  limit and the watchdog at 1.9 times (Specification, sections 6.7 and 12)
+  still hold.
+* Core reset row (Specification, section 2.3). No sample set is presented
+  until the next release, and lane errors can be raised before the core
+  apply, while the core runs the register reset values.
+* Running disparity after a code group not in the table (Specification,
+  section 4.1): the next group of non-zero disparity can count as bad too.
+* Skew (Specification, section 6.6): a skew of S words means that the
+  lanes' bit offsets differ by at most S words.
+* Writes that meet an APPLY (Interface, section 8): only the registers that
+  the APPLY write sends are refused.
+* irq (Interface, section 5): registered from IRQSTAT & IRQEN, one hclk
+  cycle late.
+* A force that meets an advance of the trigger sequence (Interface,
+  section 8): neither the set compared nor the set decided in that cycle
+  advances the stage.
+
+The README's weaker point on the E = 2 deskew range at 1.9 times the lanes
+is gone, because the clock rule no longer allows that clock. The other open
+and weaker points of release 1.4 (section 2.3) stand.
+
+2 Release 1.4
 =============
 
 Release 1.4 is commit 8964960, and it is signed off. It repairs functional
@@ -15,10 +48,9 @@ rx_clk at 550 MHz), outline, pins and abstract, in a new layout of the
 mended RTL. ``make signoff`` from a fresh clone of 8964960 with an empty
 build/ ended in SIGNOFF PASS with 30 checks passed, and the own checks and
 the worst-path excerpt passed (R31). The release bars were not run. CI
-passed on 8964960 in 904 s. Release 1.5 corrects documents only, on the
-layout and sign-off of release 1.4.
+passed on 8964960 in 904 s.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 Release 1.4 repairs the functional faults of release 1.3 given below, at the
@@ -92,7 +124,7 @@ table. The two Murphi models follow the mended buffer and release logic
 (Lane Alignment and Release: Model Checks). The crossing entry of the Gray
 pointers in the sign-off configuration states what the buffers now do.
 
-1.2 Figures and Runs
+2.2 Figures and Runs
 --------------------
 
 The layouts of the mended RTL and a first judgment of them are recorded in
@@ -106,7 +138,7 @@ check caught 29 of 30 and 18 of 20 after three top-level tests were added
 for survivors of the new text. ``make sweep SESSIONS=1000`` on the release
 1.4 RTL gave a release latency of 7 cycles in all 1,000 sessions.
 
-1.3 Open and Weaker Points
+2.3 Open and Weaker Points
 --------------------------
 
 DRC of the whole die ran on release 1.4's layout only in the default draw of
@@ -121,7 +153,7 @@ stated E = 2 deskew range was found at the rated clock ratio. Mutant 23
 survives. The README lists these with the weaker points kept from release
 1.3.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Release 1.3 is commit 7309655, and it is signed off. It is a faster speed
@@ -142,7 +174,7 @@ records, documents, tool notes, the seed list of ``make drc-seeds`` and the
 clock check's bad input of ``make check-cases``, and none of them changes
 what ``make signoff`` builds or judges.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 Release 1.3 keeps the RTL, testbench, reference model and TRIGGER_STAGES of
@@ -182,7 +214,7 @@ timing repair kept the critical cones fast. The later closure steps of the
 plan (placement for the crossbar buses, clock latency on purpose, an RTL
 change) therefore had no path to answer and were not taken.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The release's figures against release 1.2 are given below.
@@ -244,7 +276,7 @@ On this layout the clock case's extra load of 150 fF left the skew at
 every bad input was caught (R26). The mutants check caught 26 of 30, the same
 four survivors as in release 1.2.
 
-2.3 Runs
+3.3 Runs
 --------
 
 The runs behind the release are listed below. Each is recorded in runs/.
@@ -286,7 +318,7 @@ The runs behind the release are listed below. Each is recorded in runs/.
      - each run passing; 278 of 288 windows checked, 1 on chosen seed 243
        not run, 9 drawn by no seed
 
-2.4 Worst Paths
+3.4 Worst Paths
 ---------------
 
 The worst paths of the released layout are excerpted in runs/worst_paths.rst
@@ -324,7 +356,7 @@ The lane input registers of each lane sit on their early branch at about
 (paths 11 and 12 of the excerpt), and no lane input path is among the worst
 hold paths.
 
-2.5 DRC of the Whole Die
+3.5 DRC of the Whole Die
 ------------------------
 
 Sign-off DRC checks a draw of 58 of the die's 288 windows, a fifth of them,
@@ -348,7 +380,7 @@ fill on the die's east side. Further seeds would draw them at about that
 rate; each window checked costs one more whole run of about 45 minutes at
 two cores.
 
-2.6 Integration
+3.6 Integration
 ---------------
 
 For integration, the clocks are those of the grade (Integration Notes,
@@ -356,7 +388,7 @@ section 3), the committed constraint and timing views are at the grade's
 periods, and their port budgets count from new reference registers (section
 4). The abstract is unchanged.
 
-2.7 Open and Weaker Points
+3.7 Open and Weaker Points
 --------------------------
 
 The points below are open or weaker in release 1.3.
@@ -393,7 +425,7 @@ The points below are open or weaker in release 1.3.
   only, which the mutants check does not count (Design Review, section 5).
   They are the same at the grade's clock ratio.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 is commit 650f3a2. It has the function of release 1.1 in a new
@@ -532,7 +564,7 @@ The points below are open or weaker in release 1.2.
   1.2 layout, each run passing; 20 wait on chosen seeds that were not run
   and 33 were drawn by no seed scanned (R21).
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 The files and make targets named in this section are those of commit 8cdae2d.
@@ -595,7 +627,7 @@ layout. The netlist, SPEF and GDS of release 1.1 are built into
 build/eco/handoff by ``make eco-handoff``.
 
 The points below are open or weaker in release 1.1, beside those of release
-1.0 in section 8.
+1.0 in section 9.
 
 * The release bars (``--release``) were not run on the ECO configuration.
 * No endpoint failed after the ECO's incremental route, so its repair step,
@@ -607,7 +639,7 @@ The points below are open or weaker in release 1.1, beside those of release
   as a change, so the fill is not listed there as the ECO review planned
   (Design Review, section 7).
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 of astragal_jrx is commit d58e10e, the flat ASAP7 block with
@@ -638,7 +670,7 @@ The runs behind it are listed below. Each is recorded in runs/.
        commit ede9de9
      - 1,000 of 1,000 sessions pass, every release at 7 core cycles
 
-6 What Is Delivered in Release 1.0
+7 What Is Delivered in Release 1.0
 ==================================
 
 The deliverables of the requirements and where they stand are given below.
@@ -660,7 +692,7 @@ The deliverables of the requirements and where they stand are given below.
    * - Specification, interface, integration notes, design review
      - doc/
 
-7 What Is Closed in Release 1.0
+8 What Is Closed in Release 1.0
 ===============================
 
 Release 1.0 is signed off. A clean ``make signoff`` of d58e10e ended in SIGNOFF
@@ -723,7 +755,7 @@ gave 62,672 to 64,075 cells (R10). None was carried to layout, because none
 lowered the count by more than 140 cells and the lowest lets equal registers
 merge, which the synchronizers must not allow.
 
-8 What Stays Open in Release 1.0
+9 What Stays Open in Release 1.0
 ================================
 
 The points below stay open as limits of the release.

@@ -155,8 +155,9 @@ at 1.0 ns, lanes at 2.0 ns). The setup uncertainties stay at 3% of the
 uncertainty is 300 ps on every clock. The lane clocks run at the lane rate
 divided by 80 (8b/10b) or 66 (64b/66b) and are constrained at 550 MHz, the
 fastest lane that the block supports. A slower lane needs no setting except the
-watchdog (section 6.7). The design assumes that core_clk is faster than every
-lane clock and at least three times hclk (section 8.2).
+watchdog (section 6.7). The design assumes that core_clk is at least 1.999
+times as fast as every lane clock and at least three times hclk (section
+8.2).
 
 2.2 Modes
 ---------
@@ -194,7 +195,7 @@ slow one. What each reset does on its own is given below.
    * - rx_rstN_n
      - Lane N's front end returns to search and its write pointer is cleared. The lane's reset level holds its writes until the core has seen it, and the core holds and clears lane N's read side meanwhile. If the link is released, the release is withdrawn, a lane error is counted for lane N and a restart request is raised to it. Lane N's configuration shadow keeps its value through the reset, and when the reset ends the register file sends the lane the LINK of the last lane apply again (Interface, section 7). A lane apply pending for lane N is dropped.
    * - core_rst_n
-     - The core domain is reset, except the read pointers of the buffers, which step toward their write pointers during the reset (section 6.2). The write sides of the buffers keep running, and no lane word is dropped because of the reset. The core shadows return to the register reset values, the capture returns to idle, and the counters return to zero. A core apply in flight, or one answered OKAY as the reset reaches the register file, is sent once the reset exchange has ended (Interface, section 8). A command sent before the reset, a status read or an interrupt event in flight is lost. No sample set or event is presented until the next release, and the link is not released again until a core apply has reached the core, so software must apply the core configuration after every core reset.
+     - The core domain is reset, except the read pointers of the buffers, which step toward their write pointers during the reset (section 6.2). The write sides of the buffers keep running, and no lane word is dropped because of the reset. The core shadows return to the register reset values, the capture returns to idle, and the counters return to zero. A core apply in flight, or one answered OKAY as the reset reaches the register file, is sent once the reset exchange has ended (Interface, section 8). A command sent before the reset, a status read or an interrupt event in flight is lost. No sample set is presented until the next release. Until the core apply the core runs the register reset values, so lane errors can be raised meanwhile. The link is not released again until a core apply has reached the core, so software must apply the core configuration after every core reset.
    * - hresetn
      - The registers return to their reset values, and IRQSTAT and IRQEN clear. The lane and core shadows keep their values until the next apply. An apply, command or status read in flight is either completed or lost, and interrupt events that arrive during the reset are lost.
 
@@ -344,9 +345,11 @@ phase). In data phase a word with any bad code group is a strike and a clean
 word takes one back, and the fourth strike returns to the initial state. Lock
 is high from data phase until that fourth strike. Eight decoders with running
 disparity turn each word into octets. A code group is bad when it is not in the
-table or breaks the running disparity. After the shifter moves, and until a
-code group fixes the disparity again, only code groups that are illegal at both
-disparities count as bad.
+table or breaks the running disparity. A group not in the table can put the
+running disparity out of step, so the next group of non-zero disparity can
+count as bad too. After the shifter moves, and until a code group fixes the
+disparity again, only code groups that are illegal at both disparities count
+as bad.
 
 The anchor is the ILAS start. Only /K/ counts toward it, in every state,
 because /K/ reaches data phase only when the transmitter starts a new
@@ -662,7 +665,8 @@ not aligned, and the next one is.
 6.6 Deskew range
 ----------------
 
-The deskew range of each configuration is given below. The measured range was
+The deskew range of each configuration is given below. A skew of S words means
+that the lanes' bit offsets differ by at most S words. The measured range was
 found at full size in the unit testbench (Astragal-JRX Lane Alignment and
 Release: Model Checks, section 6), with the earliest and latest lanes on one
 clock phase and word boundary. The stated range is the largest skew at which no
