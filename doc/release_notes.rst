@@ -9,9 +9,10 @@ Astragal-JRX Release Notes
 1 Release 1.5
 =============
 
-Release 1.5 is release 1.4 with corrected documents. It changes no RTL,
-constraint, script or view, so its layout, sign-off (R31) and CI figures
-are those of release 1.4 (section 2). The corrections are given below.
+Release 1.5 is commit c1e4d7f, release 1.4 with corrected documents. It
+changes no RTL, constraint, script or view, so its layout, sign-off (R31)
+and CI figures are those of release 1.4 (section 2). The corrections are
+given below.
 
 * Clock rule (Specification, section 2.1, and Integration Notes, section 3).
   core_clk must be at least 1.999 times as fast as every lane clock (twice,
