@@ -153,7 +153,7 @@ and 7). The cases are listed below.
      - high
      - 8b/10b, one lane 48 to 60 words late. The occupancy pipeline is three cycles old at the decision, so lanes were released 1 to 2 words above the window.
      - The release also tests the window on the occupancy registered in the buffers. An ILAS over the window counts a lane error and every lane lets go.
-     - jrx_ebuf unit testbench (window edge, 48 to 60 words). test=limits covers 53 words only, with no run beyond the range.
+     - jrx_ebuf unit testbench (window edge, 48 to 60 words), test=limits (lane 0 48 to 60 words ahead of the latest lane, and at windows of 56 and 24 words lane 0 at exactly the window, which must release, and one word over it, which must end in a lane error), planted fault window_edge_exclusive
    * - P3
      - high
      - E = 1, lane 0 ten words early, alignment starting five words after lane 0's anchor. The window test saw a lane whose skip was already on its way and restarted it from stale occupancy.

@@ -1,17 +1,40 @@
 .. ============================================================================
-.. release_notes.rst : Astragal-JRX releases 1.0 to 1.5
+.. release_notes.rst : Astragal-JRX releases 1.0 to 1.6
 .. ============================================================================
 
 =================================
 Astragal-JRX Release Notes
 =================================
 
-1 Release 1.5
+1 Release 1.6
+=============
+
+Release 1.6 adds a test to the top-level bench and a planted fault to the
+sign-off configuration. It changes no RTL, constraint, script or view, so
+its layout is that of release 1.4 (section 3).
+
+* The limits run releases with one lane at exactly the window. Lanes 0 and
+  3 share one clock phase and word boundary, so at a release lane 0 holds
+  its lead over lane 3 on top of what lane 3 holds. A probe session inside
+  the deskew range reads lane 3's share, and a session with lane 0 ahead by
+  the window less that share then brings lane 0 to exactly the window as
+  the release comes due. A lane at the window is not over it (Specification,
+  section 6.4), so the run requires a release there with lane 0 holding the
+  window, and a lane error of lane 0 alone one word further. This is done at
+  the largest window, 56 words, and at a window of 24 words.
+* The planted fault window_edge_exclusive makes the release refuse a lane
+  that holds exactly the window. The limits run fails on it, with a lane
+  error in place of the release at both windows, and the sign-off faults
+  check plants it.
+
+The open and weaker points of release 1.4 (section 3.3) stand.
+
+2 Release 1.5
 =============
 
 Release 1.5 is commit c1e4d7f, release 1.4 with corrected documents. It
 changes no RTL, constraint, script or view, so its layout, sign-off (R31)
-and CI figures are those of release 1.4 (section 2). The corrections are
+and CI figures are those of release 1.4 (section 3). The corrections are
 given below.
 
 * Clock rule (Specification, section 2.1, and Integration Notes, section 3).
@@ -38,9 +61,9 @@ given below.
 
 The README's weaker point on the E = 2 deskew range at 1.9 times the lanes
 is gone, because the clock rule no longer allows that clock. The other open
-and weaker points of release 1.4 (section 2.3) stand.
+and weaker points of release 1.4 (section 3.3) stand.
 
-2 Release 1.4
+3 Release 1.4
 =============
 
 Release 1.4 is commit 8964960, and it is signed off. It repairs functional
@@ -51,7 +74,7 @@ build/ ended in SIGNOFF PASS with 30 checks passed, and the own checks and
 the worst-path excerpt passed (R31). The release bars were not run. CI
 passed on 8964960 in 904 s.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 Release 1.4 repairs the functional faults of release 1.3 given below, at the
@@ -125,7 +148,7 @@ table. The two Murphi models follow the mended buffer and release logic
 (Lane Alignment and Release: Model Checks). The crossing entry of the Gray
 pointers in the sign-off configuration states what the buffers now do.
 
-2.2 Figures and Runs
+3.2 Figures and Runs
 --------------------
 
 The layouts of the mended RTL and a first judgment of them are recorded in
@@ -139,7 +162,7 @@ check caught 29 of 30 and 18 of 20 after three top-level tests were added
 for survivors of the new text. ``make sweep SESSIONS=1000`` on the release
 1.4 RTL gave a release latency of 7 cycles in all 1,000 sessions.
 
-2.3 Open and Weaker Points
+3.3 Open and Weaker Points
 --------------------------
 
 DRC of the whole die ran on release 1.4's layout only in the default draw of
@@ -154,7 +177,7 @@ stated E = 2 deskew range was found at the rated clock ratio. Mutant 23
 survives. The README lists these with the weaker points kept from release
 1.3.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
 Release 1.3 is commit 7309655, and it is signed off. It is a faster speed
@@ -175,7 +198,7 @@ records, documents, tool notes, the seed list of ``make drc-seeds`` and the
 clock check's bad input of ``make check-cases``, and none of them changes
 what ``make signoff`` builds or judges.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 Release 1.3 keeps the RTL, testbench, reference model and TRIGGER_STAGES of
@@ -215,7 +238,7 @@ timing repair kept the critical cones fast. The later closure steps of the
 plan (placement for the crossbar buses, clock latency on purpose, an RTL
 change) therefore had no path to answer and were not taken.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The release's figures against release 1.2 are given below.
@@ -277,7 +300,7 @@ On this layout the clock case's extra load of 150 fF left the skew at
 every bad input was caught (R26). The mutants check caught 26 of 30, the same
 four survivors as in release 1.2.
 
-3.3 Runs
+4.3 Runs
 --------
 
 The runs behind the release are listed below. Each is recorded in runs/.
@@ -319,7 +342,7 @@ The runs behind the release are listed below. Each is recorded in runs/.
      - each run passing; 278 of 288 windows checked, 1 on chosen seed 243
        not run, 9 drawn by no seed
 
-3.4 Worst Paths
+4.4 Worst Paths
 ---------------
 
 The worst paths of the released layout are excerpted in runs/worst_paths.rst
@@ -357,7 +380,7 @@ The lane input registers of each lane sit on their early branch at about
 (paths 11 and 12 of the excerpt), and no lane input path is among the worst
 hold paths.
 
-3.5 DRC of the Whole Die
+4.5 DRC of the Whole Die
 ------------------------
 
 Sign-off DRC checks a draw of 58 of the die's 288 windows, a fifth of them,
@@ -381,7 +404,7 @@ fill on the die's east side. Further seeds would draw them at about that
 rate; each window checked costs one more whole run of about 45 minutes at
 two cores.
 
-3.6 Integration
+4.6 Integration
 ---------------
 
 For integration, the clocks are those of the grade (Integration Notes,
@@ -389,7 +412,7 @@ section 3), the committed constraint and timing views are at the grade's
 periods, and their port budgets count from new reference registers (section
 4). The abstract is unchanged.
 
-3.7 Open and Weaker Points
+4.7 Open and Weaker Points
 --------------------------
 
 The points below are open or weaker in release 1.3.
@@ -426,7 +449,7 @@ The points below are open or weaker in release 1.3.
   only, which the mutants check does not count (Design Review, section 5).
   They are the same at the grade's clock ratio.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 Release 1.2 is commit 650f3a2. It has the function of release 1.1 in a new
@@ -565,7 +588,7 @@ The points below are open or weaker in release 1.2.
   1.2 layout, each run passing; 20 wait on chosen seeds that were not run
   and 33 were drawn by no seed scanned (R21).
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 The files and make targets named in this section are those of commit 8cdae2d.
@@ -628,7 +651,7 @@ layout. The netlist, SPEF and GDS of release 1.1 are built into
 build/eco/handoff by ``make eco-handoff``.
 
 The points below are open or weaker in release 1.1, beside those of release
-1.0 in section 9.
+1.0 in section 10.
 
 * The release bars (``--release``) were not run on the ECO configuration.
 * No endpoint failed after the ECO's incremental route, so its repair step,
@@ -640,7 +663,7 @@ The points below are open or weaker in release 1.1, beside those of release
   as a change, so the fill is not listed there as the ECO review planned
   (Design Review, section 7).
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 of astragal_jrx is commit d58e10e, the flat ASAP7 block with
@@ -671,7 +694,7 @@ The runs behind it are listed below. Each is recorded in runs/.
        commit ede9de9
      - 1,000 of 1,000 sessions pass, every release at 7 core cycles
 
-7 What Is Delivered in Release 1.0
+8 What Is Delivered in Release 1.0
 ==================================
 
 The deliverables of the requirements and where they stand are given below.
@@ -693,7 +716,7 @@ The deliverables of the requirements and where they stand are given below.
    * - Specification, interface, integration notes, design review
      - doc/
 
-8 What Is Closed in Release 1.0
+9 What Is Closed in Release 1.0
 ===============================
 
 Release 1.0 is signed off. A clean ``make signoff`` of d58e10e ended in SIGNOFF
@@ -756,8 +779,8 @@ gave 62,672 to 64,075 cells (R10). None was carried to layout, because none
 lowered the count by more than 140 cells and the lowest lets equal registers
 merge, which the synchronizers must not allow.
 
-9 What Stays Open in Release 1.0
-================================
+10 What Stays Open in Release 1.0
+=================================
 
 The points below stay open as limits of the release.
 

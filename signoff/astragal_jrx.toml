@@ -287,6 +287,12 @@ name  = "ilas_mark_word"
 patch = "tests/faults/ilas_mark_word.patch"
 fails = "bench:run/test=gearbox,seed=1"
 
+# A lane at exactly the window is not over it, so the release must come
+[[fault]]
+name  = "window_edge_exclusive"
+patch = "tests/faults/window_edge_exclusive.patch"
+fails = "bench:run/test=limits,seed=1"
+
 # Synthesis and the crossing search take several minutes, so these two run at
 # a release only
 [[fault]]
