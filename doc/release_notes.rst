@@ -9,9 +9,13 @@ Astragal-JRX Release Notes
 1 Release 1.6
 =============
 
-Release 1.6 adds a test to the top-level bench and a planted fault to the
-sign-off configuration. It changes no RTL, constraint, script or view, so
-its layout is that of release 1.4 (section 3).
+Release 1.6 is commit 5ee00f4, and it is signed off. It adds a test to the
+top-level bench and a planted fault to the sign-off configuration. It
+changes no RTL, constraint, script or view, so its layout is that of release
+1.4 (section 3): ``make signoff`` from a fresh clone of 5ee00f4 rebuilt it
+with a byte-equal DEF and ended in SIGNOFF PASS with 30 checks passed,
+faults 10 of 10, every layout figure equal to R31's, and the own checks and
+worst-path excerpt passed (R32, 1,321 s). The release bars were not run.
 
 * The limits run releases with one lane at exactly the window. Lanes 0 and
   3 share one clock phase and word boundary, so at a release lane 0 holds

@@ -306,6 +306,15 @@ and fill.
      - 0
      - 70,034, 10,045 um2, 51.4%
      - SIGNOFF PASS, 30 checks; own checks and worst-path excerpt pass; make signoff exit 0 in 2,577 s
+   * - R32 release 1.6 run
+     - make signoff of commit 5ee00f4, clean clone
+     - +65.0
+     - 0
+     - +14.9 (FF)
+     - as R31 (final DEF byte-equal)
+     - 0
+     - 70,034, 10,045 um2, 51.4%
+     - SIGNOFF PASS, 30 checks, faults 10 of 10 with the window edge; own checks and worst-path excerpt pass; make signoff exit 0 in 1,321 s
 
 2 RTL Freeze
 ============
